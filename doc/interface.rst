@@ -227,8 +227,9 @@ Configuration registers 0x04 to 0x0D sit in the ring domain and do nothing
 until a commit. A write to COMMIT sets the pending flag and hands a request to
 the clk domain. The clk domain takes it in the first cycle in which no centroid
 is queued or in flight, copies every configuration register at once, and
-applies the copy 4 cycles later if the request is still standing; the pending
-flag then falls. A host that keeps centroids outstanding delays a commit. A
+applies the copy 4 cycles later if the request is still standing and no
+centroid has been taken in between; otherwise it waits for the next such cycle.
+The pending flag falls once the copy is applied. A host that keeps centroids outstanding delays a commit. A
 write to registers 0x04 to 0x0D while a commit is pending is dropped and sets
 status bit 3.
 
@@ -237,7 +238,8 @@ They reach STATUS through a two-stage synchronizer, so a read sees an event
 about 3 ``ring_clk`` cycles after it happened. A write to STATUS_CLEAR clears
 bits 2 and 3 at once and hands bits 0 and 1 to the clk domain by a
 request/acknowledge handshake; the clear pending flag is high until the
-handshake ends. An event in the clk domain during that handshake may or may not
+handshake ends. A second clear of bits 0 and 1 written while one is pending is
+dropped. An event in the clk domain during that handshake may or may not
 survive the clear.
 
 Requests that meet
@@ -290,12 +292,12 @@ leaves the active configuration in the clk domain as it was.
 
 Minimum lengths
 
-=============  ===========================  =================================================
-reset          alone, one instance          at power-up, all instances together
-=============  ===========================  =================================================
-``rst_n``      8 clk cycles                 3N + 8 clk cycles with ``bc_in_valid`` and ``rc_in_valid`` 0 at the west end of a chain of N instances
-``ring_rst_n`` 4 ring_clk cycles            N + 4 ring_clk cycles with ``cr_in_frame`` 0 at the start of a ring of N instances
-=============  ===========================  =================================================
+==============  ===================  ======================================================================
+reset           alone                at power-up, all instances together, in a chain or ring of N
+==============  ===================  ======================================================================
+``rst_n``       8 clk cycles         3N + 8 clk cycles, with ``bc_in_valid`` and ``rc_in_valid`` 0 at the west end
+``ring_rst_n``  4 ring_clk cycles    N + 4 ring_clk cycles, with ``cr_in_frame`` 0 at the start of the ring
+==============  ===================  ======================================================================
 
 At power-up the forwarding registers hold random values. The longer power-up
 length lets the idle chain input flush every forwarding register of the row

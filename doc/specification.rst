@@ -1,0 +1,432 @@
+Pastelle-SA specification
+=========================
+
+Pastelle-SA is the grouping engine of a PointNet++ style set-abstraction
+layer. One instance holds a tile of up to 512 candidate points with 16 INT8
+features each. For every centroid it is sent, it finds the first k candidates
+inside each of three radii, runs a two-layer shared MLP over each neighbour and
+max-pools the outputs, and it returns 32 features for each of the three scales.
+
+The chip carries 16 instances in two rows of eight. The block is hardened once
+as an ASAP7 macro, and the instances abut west to east, so both chains pass
+from one instance into the next without top-level wiring. The core clock
+``clk`` runs at 1.067 GHz (937.5 ps) at SS, 0.63 V and 100 C. The
+configuration ring has its own 250 MHz ``ring_clk``, asynchronous to ``clk``.
+The macro holds about 50,000 placed cells and seven SRAM macros.
+
+A host at the west end of each row loads a tile of P points, the weights of
+each scale and, over the ring, the radii, group sizes and shifts, which take
+effect with a commit. It then sends centroid beats, each addressed to one
+instance, which can hold 16 of them outstanding. For each centroid the instance
+scans the tile, gathers the neighbours, runs the MLP and inserts a 13-beat
+packet into empty cycles of the result chain, in the order in which it took the
+centroids.
+
+What the block shows at its pins is defined in *Pastelle-SA interface*: ports,
+beat formats, ring registers, the result packet, resets and the outcome of
+requests that meet. This document explains how the block meets it. Its figures
+are derived from the design and are not measurements.
+
+Units and data flow
+-------------------
+
+::
+
+   bc_in -> 3 forwarding stages ------------------------------------> bc_out
+              | tile beats      -> coordinate RAM, feature RAMs
+              | weight beats    -> weight RAM of the selected scale
+              | centroid beats  -> centroid table
+   centroid table -> ball query -> fill counters -> index RF
+   index RF -> gather -> neighbour queue -> MAC array <- weight row, 256 bits a cycle
+   MAC array -> requantization -> h buffer -> MAC array (layer 2)
+   MAC array -> requantization -> pooling -> result buffers
+   rc_in -> 3 forwarding stages -> insertion of own beats ---------> rc_out
+   cr_in -> 1 register -> cr_out, ring registers -> crossings -> active configuration
+
+==================  =====================  ======================================================================
+unit                module                 job
+==================  =====================  ======================================================================
+broadcast port      pastelle_bcast         forwarding, beat decode, tile and weight write addresses, coordinate repacking
+centroid table      pastelle_centroids     16 entries in arrival order, one per index RF slot, freed when the result header leaves
+coordinate RAM      pastelle_coord_mem     sharing of the single port between tile writes, gather and ball query
+feature RAMs        pastelle_feature_mem   two banks by point parity
+index RF            pastelle_index_mem     group indices of 16 centroids
+ball query          pastelle_ball_query    two squared-distance lanes shared by the three radii
+fill counters       pastelle_fill          first hits of each radius in candidate order, padding, index words
+gather              pastelle_gather        index, coordinate and feature reads, relative coordinates
+MLP sequencer       pastelle_mlp           weight RAMs, layer schedule, weight reads
+MLP parameters      pastelle_parameters    bias and multiplier registers of a scale and their preload
+MAC array           pastelle_mac_array     MAC_COLUMNS columns, INT8 products, INT32 accumulators, hold registers
+requantization      pastelle_requant       two serial lanes
+pooling             pastelle_pool          per-scale maximum, two result buffers, packet assembly
+result port         pastelle_result        forwarding and insertion into empty cycles
+configuration ring  pastelle_ring          packet decode, ring registers, commit and clear requests
+crossings           pastelle_cdc           synchronizers, commit and clear handshakes, sticky status, active configuration
+resets              pastelle_reset_sync    two-stage synchronizer for each reset, bypassed in test mode
+wrappers            pastelle_sync,         every synchronizer, clock gate and SRAM sits behind one
+                    pastelle_clock_gate,
+                    pastelle_sram_*
+==================  =====================  ======================================================================
+
+``MAC_COLUMNS`` in ``pastelle_pkg`` is 32. The value 16 is also accepted, and
+any other value stops elaboration, because a width between the two needs two
+passes per weight row and saves no cycle. The ID register reports the value.
+
+Number formats
+--------------
+
+Coordinates are signed 16-bit fixed point. The ball query forms each
+difference to the centroid in 17 bits and the sum of the three squares in 34
+bits, exactly. A candidate hits a scale when its squared distance is strictly
+below that scale's r², so a point at the radius does not hit and an r² of 0
+gives no hit. The centroid arrives by value, and when it is also a point of the
+tile it hits every scale with distance 0.
+
+Candidates are taken in point order, 0 to P-1. The two lanes handle points 2a
+and 2a+1 in one cycle, and point 2a counts first. For each scale the fill
+counters keep the first 8, 16 or 32 hits, and the gather uses the first k of
+them, where k is the scale's effective K value. When a scale finds fewer than k
+hits, the remaining positions repeat its first hit. A repeated point cannot
+change a maximum, so padding changes no result, and it keeps the MLP time of a
+centroid independent of the data. A scale with no hit is empty. Its positions
+hold point 0 and the MLP still runs its k neighbours, but pooling returns 32
+zeros and the header carries the empty flag.
+
+The relative coordinate on each axis is d = p - c in 17 bits, shifted right by
+the scale's REL_SHIFT, rounded half to even and saturated to INT8. With a shift
+of 2, for example, d = 6 and d = 10 both give 2 (from 1.5 and 2.5), d = -6 and
+d = -10 both give -2, and d = 1000 saturates to 127.
+
+The input vector a of a neighbour holds the relative x, y and z followed by
+the 16 features, 19 INT8 values. The MLP computes, for each of the 32
+channels c::
+
+   acc1[c]   = bias1[c] + sum of a[i] * W1[i][c], i = 0 to 18
+   h[c]      = requant(acc1[c], m1[c], layer 1 shift of the scale)
+   acc2[c]   = bias2[c] + sum of h[j] * W2[j][c], j = 0 to 31
+   out[c]    = requant(acc2[c], m2[c], layer 2 shift of the scale)
+   pooled[c] = maximum of out[c] over the k neighbours of the scale
+
+Products are INT8 x INT8 and the accumulators are INT32, wrapping on overflow.
+``requant(v, m, s)`` forms the exact signed product of the INT32 value v and
+the UINT16 multiplier m (48 bits), divides it by 2^s with round half to even,
+saturates the quotient to [-128, 127] and then sets negative values to 0. The
+result lies between 0 and 127, which is why bit 63 of a feature beat is always
+0. For example, with m = 5 and s = 4, v = 40 gives 12.5 and becomes 12, v = 56
+gives 17.5 and becomes 18, and any negative v gives 0.
+
+Memories
+--------
+
+===============  =====  ==================  ============  ================================================================
+role             count  macro               size (um)     organization
+===============  =====  ==================  ============  ================================================================
+coordinates      1      fakeram_256x128     16.72 x 84.0  word a holds point 2a in bits 63:0 and point 2a+1 in bits 127:64,
+                                                          each with x in 15:0, y in 31:16, z in 47:32 and 0 above
+features         2      fakeram_256x128     16.72 x 84.0  point p in RAM p[0], word p >> 1, feature i in bits 8i+7:8i
+group indices    1      fakeregfile_128x64  8.36 x 33.6   16 slots of 8 words, seven 9-bit indices a word (1R1W)
+weights          3      fakeram7_64x256     33.25 x 46.8  one RAM per scale, 64 rows of 256 bits, laid out as the interface's
+                                                          weight-row table in section "Broadcast chain"
+===============  =====  ==================  ============  ================================================================
+
+The seven macros cover 3 x 1,404.5 + 280.9 + 3 x 1,556.1 = 9,163 um². Their
+Liberty views are typical only, so every SRAM path carries a 10% derate, and
+timing figures on those paths are estimates. Read data is registered as it
+leaves a RAM, because clock-to-output is about 240 ps with the derate.
+
+Point 37, for example, lies in coordinate word 18, bits 127:64, and its
+features lie in word 18 of feature RAM 1.
+
+The index RF holds 56 positions for each centroid slot: 0 to 7 for scale 0, 8
+to 23 for scale 1 and 24 to 55 for scale 2. Word w of a slot (address
+8 x slot + w) holds positions 7w to 7w+6, position 7w+f in bits 9f+8:9f, and
+bit 63 is written 0. The first neighbour of scale 2, position 24, is field 3
+of word 3.
+
+Only the index RF has two ports. The coordinate RAM serves tile writes first,
+then the gather, then the ball query. Tile writes come first because the chain
+has no backpressure and a beat cannot wait. A tile write to a feature RAM takes
+that bank, and a gather read of the other bank goes ahead in the same cycle. A
+weight write takes its weight RAM in the cycle it arrives.
+
+Pipeline and schedule
+---------------------
+
+The ball query reads coordinate words 0 to ceil(P/2) - 1, one a cycle, and
+compares both points against the three radii. A tile of 512 points takes 256
+cycles plus a few cycles of pipeline. The fill counters then write the slot's
+8 index words. The next scan starts as soon as the fill counters can take it,
+so the ball query can run ahead of the MLP by as many centroids as are queued.
+
+The gather reads an index word, one coordinate word and the features of each
+neighbour, forms the relative coordinates and keeps at least two prepared
+neighbours queued. The MLP takes one about every 51 cycles, so the gather
+stays a few cycles ahead and the MLP does not wait at a scale or centroid
+boundary.
+
+The MLP reads one 256-bit weight row a cycle and broadcasts one activation a
+cycle to all 32 columns. Each column is a three-stage pipeline of activation
+and weight registers, product and accumulator. The activation register is
+replicated for each group of columns, so that no single net drives all 32.
+Layer 1 of a neighbour takes 19 cycles (3 relative coordinates and 16
+features) and layer 2 takes 32.
+
+Within a scale of k neighbours the layers run in the order L1(0), L1(1),
+L2(0), L1(2), L2(1), ..., L1(k-1), L2(k-2), L2(k-1). At the end of each layer
+the accumulators are copied to hold registers, and two serial requantization
+lanes work through the 32 channels in 16 cycles while the next layer runs.
+L2(n) needs the h values of neighbour n, which were requantized during
+L1(n+1), so it does not wait. Layer 1 results go to an h buffer of two banks
+by neighbour parity, because L2(n) reads one bank while the results of L1(n+1)
+are written to the other. For k = 3 the schedule is as follows (pipeline
+latency of a few cycles left out):
+
+===========  ===============  =======================
+cycles       MAC array        requantization
+===========  ===============  =======================
+0-18         L1(0)
+19-37        L1(1)            h of neighbour 0
+38-69        L2(0)            h of neighbour 1
+70-88        L1(2)            out of neighbour 0
+89-120       L2(1)            h of neighbour 2
+121-152      L2(2)            out of neighbour 1
+153-         next scale       out of neighbour 2
+===========  ===============  =======================
+
+With k = 1 no layer hides the requantization, so L2(0) waits for h. With 16
+columns each layer runs twice, first for channels 0 to 15 from row bits 127:0
+and then for channels 16 to 31 from bits 255:128.
+
+Pooling keeps two result buffers. The next centroid pools into one while the
+packet of the previous one waits for empty cycles on the result chain, and the
+MLP stalls only when both are full.
+
+Scale boundary
+~~~~~~~~~~~~~~
+
+The 12 bias and multiplier rows of a scale (rows 51 to 62) sit in registers.
+The rows of the next scale are preloaded from its own weight RAM, which is
+idle while the current scale runs, during the 32 cycles of the last
+neighbour's layer 2. The preload reads them in this order:
+
+==========  ======================  ============================================================
+rows        register                read
+==========  ======================  ============================================================
+51-54       layer 1 biases          first, since L1(k-1) has already loaded the current ones
+59-60       layer 1 multipliers     next, since the requantization of L1(k-1) has ended
+55-58       layer 2 biases          once the current ones have entered the accumulators for L2(k-1)
+61-62       layer 2 multipliers     last, into the second bank
+==========  ======================  ============================================================
+
+The layer 2 multipliers have two banks, because the requantization of L2(k-1)
+still reads the current ones for 16 cycles after the layer ends. With one bank,
+channels 18 to 31 of that neighbour would use the next scale's multipliers.
+After scale 2 the next centroid's scale 0 is preloaded in the same way. Only
+the first scale after idle is preloaded before it starts, which costs a few
+cycles once.
+
+Throughput
+~~~~~~~~~~
+
+With the preload hidden, the scale boundary costs no cycle, and the 3 x 12
+preload cycles of the first estimate (2,892 cycles) disappear.
+
+==============================  ======================================  ===============  =========
+figure                          derivation                              value (cycles)   goal
+==============================  ======================================  ===============  =========
+centroid, 32 columns            (8 + 16 + 32) x (19 + 32)               2,856            3,000
+centroid, 16 columns            2 x 2,856                               5,712            6,000
+tile load                       select beat + 64 x (3 + 8) beats        705              720
+scan of 512 points              256 + at most one cycle per neighbour   256 to 312       hidden
+==============================  ======================================  ===============  =========
+
+The centroid figure holds for k = 8, 16 and 32 with centroids back to back,
+and leaves 144 cycles (5%) against the goal. The goal is stated for 32 columns
+and applies to centroid cycles x MAC_COLUMNS / 32. The testbench measures the
+interval between the result headers of back-to-back centroids on a 512-point
+tile, and the tile load from the select beat to the first cycle in which a
+centroid may follow. It prints them as ``FIGURE centroid_cycles``,
+``FIGURE tile_load_cycles`` and ``FIGURE mac_columns``.
+
+The gather needs one coordinate read for each neighbour, about one every 51
+cycles, and it takes the port ahead of the ball query. A scan is therefore
+stretched by at most one cycle for each of the 56 neighbours of the centroid in
+the MLP, to 312 cycles, far below the 2,856 cycles that the MLP spends on that
+centroid.
+
+Floorplan and clocking
+----------------------
+
+The outline is a rectangle whose west-east width is half its height, at 54%
+starting utilization::
+
+   core area = (standard-cell area + 9,163 um²) / 0.54
+   width     = sqrt(core area / 2),  height = 2 x width
+
+With the first estimate of 8,000 um² of cells the core area is 31,783 um², or
+about 126 x 252 um. The outline is recomputed from the first synthesis,
+rounded to the row and site grid, and fixed at RTL freeze.
+
+The floorplan follows the data flow in three bands.
+
+- North band: the coordinate RAM, both feature RAMs and the index RF in facing
+  pairs, mirrored so that their pin edges share a channel, with the ball query
+  and the gather below them.
+- Middle band: the chain buses. Their pins sit at the same heights on both
+  edges, where standard-cell rows reach the edge, since the RAMs block M1 to M4.
+- South band: the three weight RAMs along the west and east edges, facing a
+  central MAC column, with requantization and pooling beside it.
+
+The channels at the RAM pins leave room for hold buffers, about five for each
+SRAM input. No row beside a macro is narrower than 14 um.
+
+=========================================  ====================
+signals on the west edge                   pins, and as many
+                                           on the east edge
+=========================================  ====================
+broadcast chain (128 data, valid, 4 type)  133
+result chain (64 data, valid, 4 ID)        69
+configuration ring (data, frame)           2
+scan                                       8
+total                                      212
+=========================================  ====================
+
+Every east pin sits at the offset and layer of its west partner, on M4 or M6.
+The north edge carries the other 10 pins (``clk``, ``ring_clk``, ``rst_n``,
+``ring_rst_n``, ``scan_en``, ``test_mode`` and ``inst_id``), also on M4 and
+M6. Those layers run horizontally along a horizontal edge, which the pin placer
+rejects, so the north pins are drawn by script at the boundary and the top
+level reaches them from above by a via. Signals route on M1 to M7.
+
+Chain timing
+~~~~~~~~~~~~
+
+Between two abutted instances each chain is one flat path, from the last
+forwarding register of the west instance to the first one of the east
+instance. Each block is constrained with 500 ps of input and output delay, so
+with 28 ps of setup uncertainty it may spend 937.5 - 500 - 28 = 409.5 ps on its
+own side. The flat path has 937.5 - 28 = 909.5 ps, which leaves
+909.5 - 2 x 409.5 = 90.5 ps at the shared edge before OCV. The scan ports take
+the same 500 ps. The ring ports take 1.8 ns of the 4 ns ring period, and their
+paths are one register and a pin on each side.
+
+The minimum input and output delay on chain, scan and ring ports is 0, so each
+block repairs hold on its own side as though its neighbour added no delay. The
+8 ps of hold uncertainty is then the only allowance for clock skew between
+abutted instances, and a margin for a stated skew is still open
+(*Pastelle-SA design review*, row C3).
+
+Clocks, power and cells
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``clk`` and ``ring_clk`` enter at the middle of the north edge, and each has
+its own tree. The far corners lie about 315 um away (63 + 252 um), so each tree
+needs a trunk on M5 to M7 to keep insertion delay at or below 350 ps at SS at
+every register, the port registers on both edges included. Skew is at most
+80 ps. Equal insertion at the port registers of every instance is what lets the
+array time as one.
+
+The grid has M1 rails and straps on M2 to M7, with the block's supply pins on
+M7. M8 and M9 carry the chip grid. Of the 3% static drop allowed on each rail,
+1% (6.3 mV) is spent inside the block and 2% in the chip grid, which
+pastelle_pair models. The analysis assumes 2 mW for each SRAM macro, so the IR
+figures are estimates.
+
+Cells are mainly LVT. SLVT is allowed on at most 32% of the cells.
+
+Resets
+------
+
+Each reset passes a two-stage synchronizer in its own domain, for assertion as
+well as release, and only the synchronized reset reaches logic. Control
+registers take a synchronous reset. Datapath registers, RAM contents and the
+forwarding registers of both chains and the ring take none. A pin edge reaches
+the logic at the second clock edge after it, or at the third when the first
+stage resolves late. The effect of each reset at the ports is given in
+*Pastelle-SA interface*, section "Resets".
+
+A reset of ``clk`` alone also lowers the commit and clear acknowledges. A
+commit still pending on the ring side then sees no acknowledge, and it is taken
+again once the reset ends.
+
+A reset of ``ring_clk`` alone clears the ring registers and drops the commit
+and clear requests, while the clk domain keeps its active configuration. A
+commit that the clk domain has already copied is dropped as well, because the
+clk side applies its copy only if the request still stands 4 cycles later. The
+synchronized request falls at most 3 clk cycles after the ring registers are
+cleared, so a copy taken while they changed is not applied.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+Both clocks must run during a reset. The minimum lengths in the interface
+follow from the terms below, in cycles of the reset's own clock.
+
+=============================================================  ========  ==========
+term                                                           clk       ring_clk
+=============================================================  ========  ==========
+assertion through the synchronizer, late first stage included  3         3
+one edge of synchronous reset                                  1         1
+reset held past one ring_clk period (4 ns)                     4         0
+one instance alone                                             8         4
+forwarding registers of a row or ring of N instances           3N        N
+all instances together at power-up                             3N + 8    N + 4
+=============================================================  ========  ==========
+
+In the clk domain we keep the logic in reset for at least 5 cycles (4.7 ns),
+longer than one ring_clk period, so that the ring side samples the lowered
+acknowledges and cleared status levels at least once.
+
+At power-up the forwarding registers and the synchronizers hold random
+values. With both chain inputs idle at the west end, every forwarding register
+of a row of N instances holds an empty beat after 3N edges, and the
+single-instance length on top gives each instance a full reset on a clean
+chain. A row of eight needs 32 clk cycles (30 ns), and a ring of 16 instances
+20 ring_clk cycles (80 ns). A common reset of 10 cycles, for example, would let
+random beats of the western instances reach instance 7, and one with valid 1,
+type 6 and ID 7 would be taken as a centroid. No testbench holds a full row,
+so the array case rests on this derivation and on the runs of pastelle_pair.
+
+Hazards
+-------
+
+The outcome of every request that meets another at the ports is given in
+*Pastelle-SA interface*, section "Requests that meet". Inside the block these
+cases resolve as follows, in addition to the RAM priorities and the scale
+boundary described above.
+
+- A tile or weight beat is written in the cycle it arrives. While centroids are
+  in flight it can overwrite data in use or take the weight RAM from an MLP
+  read. The results of those centroids are then unspecified and status bit 1
+  is set, but no unit waits for data that does not come, so the packets still
+  leave with the right tag and ID.
+- The clk domain takes a commit only when no centroid is queued or in flight,
+  so the configuration does not change under a centroid.
+- A centroid table entry is also the centroid's index RF slot, so a slot is
+  not refilled before its header has left. A seventeenth centroid finds no free
+  entry and is dropped.
+- The insertion select of the result port depends only on registered signals,
+  the synchronized reset among them, so a reset cannot change it inside the
+  setup window of the rc_out registers.
+
+Test
+----
+
+The block has full scan on SDFH flip-flops, which have only an inverted
+output, so the chains invert. Eight chains are stitched by location after
+global placement. Chains 0 to 6 hold the clk registers with balanced lengths,
+and chain 7 holds the ring_clk registers and shifts on ``ring_clk``. No chain
+ends on the first stage of a synchronizer. The SRAM macros are not scanned.
+
+Clock gates are ICG cells behind ``pastelle_clock_gate``, and their test
+enable is ``scan_en`` or ``test_mode``. In test mode both reset synchronizers
+pass the pin straight through, so the tester controls reset directly.
+
+=======  =========  ===========  ==========  ==========
+mode     scan_en    test_mode    clk         ring_clk
+=======  =========  ===========  ==========  ==========
+func     0          0            937.5 ps    4 ns
+shift    1          1            10 ns       10 ns
+=======  =========  ===========  ==========  ==========
+
+Uncertainty is 28 ps for setup and 8 ps for hold in both modes.

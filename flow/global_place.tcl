@@ -1,0 +1,8 @@
+# Global placement stage, timing driven with the scan flops in
+
+source flow/load.tcl
+source flow/constraints.tcl
+
+global_placement -timing_driven -density $place_density
+
+source flow/save.tcl

@@ -24,8 +24,8 @@ EQUIV_TOOL := eqcheck
 # Log lines that mean a constraint named nothing or was dropped
 SYNTH_UNMATCHED := \[SDC-002\]
 
-# Log line that says synthesis relaxed a clock around one far-missed path
-SYNTH_RELAXED := FLOW-042
+# Log lines with the synthesis result and a clock missed by over 15%
+SYNTH_RELAXED := FLOW-04[02]
 PNR_UNMATCHED := STA-03(49|5[0-9]|6[0-9])|STA-047[0-9]|STA-3294
 
 # Pictures go into runs/ shrunk to a few colours

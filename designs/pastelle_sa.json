@@ -19,6 +19,7 @@
     "rtl/pastelle_requant.sv",
     "rtl/pastelle_mac_array.sv",
     "rtl/pastelle_pool.sv",
+    "rtl/pastelle_parameters.sv",
     "rtl/pastelle_mlp.sv",
     "rtl/pastelle_result.sv",
     "rtl/pastelle_ring.sv",

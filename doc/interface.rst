@@ -284,9 +284,10 @@ count is 0, the centroid table is empty, the active configuration holds reset
 values until the next commit, and status bits 0 and 1 are 0. RAM contents are
 kept. A commit that is pending in the ring domain is taken after the reset.
 
-``ring_rst_n``. A ring packet is taken only if ``ring_rst_n`` was high at every
-``ring_clk`` edge from the one before its first bit to its last bit. A read cut
-by the reset returns unspecified data. The reset returns the ring registers to
+``ring_rst_n``. A ring packet whose first bit is sampled at edge F and last
+bit at edge L is taken if and only if ``ring_rst_n`` was high at every
+``ring_clk`` edge from F-3 to L-1 (two for the synchronizer, one to see the
+gap before the frame). A read cut by the reset returns unspecified data. The reset returns the ring registers to
 0, drops a pending commit or clear that the clk domain has not yet applied, and
 leaves the active configuration in the clk domain as it was.
 

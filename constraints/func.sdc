@@ -16,23 +16,27 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk]
 set ring_outside [at_mean_arrival ring_clk]
 
+# Abutted ports take 15 ps of hold margin on each side, so two neighbours
+# close hold flat with up to 30 ps of clock skew between them.
+set abutment_hold_margin 15
+
 # Broadcast and result chains, scan chains 0 to 6 (clk)
 set core_inputs [get_ports {bc_in_* rc_in_* scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_outputs [get_ports {bc_out_* rc_out_* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$core_outside -max 500 $core_inputs
-set_input_delay {*}$core_outside -min 0 $core_inputs
+set_input_delay {*}$core_outside -min -$abutment_hold_margin $core_inputs
 set_output_delay {*}$core_outside -max 500 $core_outputs
-set_output_delay {*}$core_outside -min 0 $core_outputs
+set_output_delay {*}$core_outside -min -$abutment_hold_margin $core_outputs
 
 # Configuration ring and scan chain 7 (ring_clk)
 set_input_delay {*}$ring_outside -max 1800 [get_ports cr_in_*]
-set_input_delay {*}$ring_outside -min 0 [get_ports cr_in_*]
+set_input_delay {*}$ring_outside -min -$abutment_hold_margin [get_ports cr_in_*]
 set_output_delay {*}$ring_outside -max 1800 [get_ports cr_out_*]
-set_output_delay {*}$ring_outside -min 0 [get_ports cr_out_*]
+set_output_delay {*}$ring_outside -min -$abutment_hold_margin [get_ports cr_out_*]
 set_input_delay {*}$ring_outside -max 500 [get_ports {scan_in[7]}]
-set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[7]}]
+set_input_delay {*}$ring_outside -min -$abutment_hold_margin [get_ports {scan_in[7]}]
 set_output_delay {*}$ring_outside -max 500 [get_ports {scan_out[7]}]
-set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[7]}]
+set_output_delay {*}$ring_outside -min -$abutment_hold_margin [get_ports {scan_out[7]}]
 
 # Resets and instance ID
 # These inputs get a zero delay only as a start point for their bounds.

@@ -16,18 +16,26 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk]
 set ring_outside [at_mean_arrival ring_clk]
 
+# Abutted ports keep the functional mode's hold margin for skew between neighbours.
+set abutment_hold_margin 15
+
 # clk ports
-set core_inputs [get_ports {bc_in_* rc_in_* scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] rst_n scan_en test_mode inst_id*}]
+set core_inputs [get_ports {bc_in_* rc_in_* scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_north [get_ports {rst_n scan_en test_mode inst_id*}]
 set core_outputs [get_ports {bc_out_* rc_out_* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$core_outside -max 500 $core_inputs
-set_input_delay {*}$core_outside -min 0 $core_inputs
+set_input_delay {*}$core_outside -min -$abutment_hold_margin $core_inputs
+set_input_delay {*}$core_outside -max 500 $core_north
+set_input_delay {*}$core_outside -min 0 $core_north
 set_output_delay {*}$core_outside -max 500 $core_outputs
-set_output_delay {*}$core_outside -min 0 $core_outputs
+set_output_delay {*}$core_outside -min -$abutment_hold_margin $core_outputs
 
 # ring_clk ports
-set ring_inputs [get_ports {cr_in_* scan_in[7] ring_rst_n}]
+set ring_inputs [get_ports {cr_in_* scan_in[7]}]
 set ring_outputs [get_ports {cr_out_* scan_out[7]}]
 set_input_delay {*}$ring_outside -max 500 $ring_inputs
-set_input_delay {*}$ring_outside -min 0 $ring_inputs
+set_input_delay {*}$ring_outside -min -$abutment_hold_margin $ring_inputs
+set_input_delay {*}$ring_outside -max 500 [get_ports ring_rst_n]
+set_input_delay {*}$ring_outside -min 0 [get_ports ring_rst_n]
 set_output_delay {*}$ring_outside -max 500 $ring_outputs
-set_output_delay {*}$ring_outside -min 0 $ring_outputs
+set_output_delay {*}$ring_outside -min -$abutment_hold_margin $ring_outputs

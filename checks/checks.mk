@@ -1,0 +1,125 @@
+# Project checks beside sign-off: bench runs, the four-state reset check, the
+# target check on the layout, equivalence, and the CI and sign-off entry points.
+
+CHECK_OUT := build/checks
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/pastelle_sa.json"))["files"]))')
+MODEL_FILES := models/fakeram_256x128.v models/fakeram7_64x256.v models/fakeregfile_128x64.v models/icg_cell_model.v
+
+.PHONY: check-reset-x check-targets check-targets-floorplan check-faults ci ci-signoff ci-early signoff \
+  check-scan-shift check-scan-shift-bad check-vt-share check-clock-figures check-view-timing check-layout
+
+# Four-state reset check, and the same run with an unknown chain input, which must fail
+check-reset-x:
+	@mkdir -p $(CHECK_OUT)
+	printf '%s\n' $(RTL_FILES) $(MODEL_FILES) checks/reset_xprop_tb.sv > $(CHECK_OUT)/reset_x.f
+	$(SIM_RUN) -f $(CHECK_OUT)/reset_x.f --top reset_xprop_tb > $(CHECK_OUT)/reset_x.log 2>&1 || { cat $(CHECK_OUT)/reset_x.log; exit 1; }
+	@grep -q 'RESET X CHECK PASS' $(CHECK_OUT)/reset_x.log
+	@if $(SIM_RUN) -f $(CHECK_OUT)/reset_x.f --top reset_xprop_tb +unknown_valid > $(CHECK_OUT)/reset_x_bad.log 2>&1; then \
+	  echo "reset check passed an unknown chain input"; exit 1; fi
+	@grep -q 'RESET X CHECK FAIL' $(CHECK_OUT)/reset_x_bad.log
+	@echo "reset check: pass, and fails on an unknown chain input"
+
+# Floorplan and scan targets on the layout, and on a copy with one east pin moved
+TARGET_DEF ?= $(BUILD)/6_cts.def
+
+check-targets-floorplan: $(BUILD)/2_floorplan.odb
+	@mkdir -p $(CHECK_OUT)
+	CHECK_FLOORPLAN=1 CHECK_DEF=$(BUILD)/2_floorplan.def $(PNR_RUN) checks/targets.tcl > $(CHECK_OUT)/targets_floorplan.log 2>&1 || { grep -E 'FAULT|TARGETS|Error' $(CHECK_OUT)/targets_floorplan.log; exit 1; }
+	@grep -E '^(start utilization|TARGETS)' $(CHECK_OUT)/targets_floorplan.log
+
+check-targets: check-targets-floorplan $(TARGET_DEF)
+	CHECK_DEF=$(TARGET_DEF) $(PNR_RUN) checks/targets.tcl > $(CHECK_OUT)/targets.log 2>&1 || { grep -E 'FAULT|TARGETS|Error' $(CHECK_OUT)/targets.log; exit 1; }
+	@grep -E '^(core|chain lengths|TARGETS)' $(CHECK_OUT)/targets.log
+	CHECK_DEF=$(TARGET_DEF) BAD_DEF=$(CHECK_OUT)/moved_pin.def $(PNR_RUN) tests/cases/move_east_pin.tcl > $(CHECK_OUT)/moved_pin.log 2>&1
+	@if CHECK_DEF=$(CHECK_OUT)/moved_pin.def $(PNR_RUN) checks/targets.tcl > $(CHECK_OUT)/targets_bad.log 2>&1; then \
+	  echo "target check passed a moved east pin"; exit 1; fi
+	@grep -q 'does not match' $(CHECK_OUT)/targets_bad.log
+	@echo "target check: pass, and fails on a moved east pin"
+
+# Checks on the routed layout and its views. They read the flow's outputs
+# and never rebuild them, so a missing file fails the check.
+FINAL_DEF ?= $(BUILD)/final.def
+FINAL_NETLIST ?= $(BUILD)/final.v
+FINAL_SPEF ?= $(BUILD)/8_final.spef
+LAYOUT_CHECK = FLOW_SETTINGS=flow/settings.tcl $(PNR_RUN)
+need_files = @for file in $(1); do test -s $$file || { echo "$@: FAIL, $$file is missing"; exit 1; }; done
+
+check-layout: check-scan-shift check-scan-shift-bad check-vt-share check-clock-figures check-view-timing
+
+# Scan shift through all eight chains of the routed netlist, chain lengths
+# from the layout, and the same run on a netlist with two scan inputs swapped
+SCAN_MODELS := models/icg_cell_model.v $(CHECK_OUT)/icg_slvt_model.v models/fakeram_256x128.v models/fakeram7_64x256.v models/fakeregfile_128x64.v
+
+$(CHECK_OUT)/cell_models.v: flow/platform.tcl tools/tools.mk
+	@mkdir -p $(@D)
+	$(call CELL_MODELS,$(shell STAGE_LIST=typical_libs tclsh flow/list.tcl),$@)
+
+# The SLVT clock gate behaves as the LVT one
+$(CHECK_OUT)/icg_slvt_model.v: models/icg_cell_model.v
+	@mkdir -p $(@D)
+	sed 's/ICGx1_ASAP7_75t_L\b/ICGx1_ASAP7_75t_SL/' $< > $@
+
+check-scan-shift: $(CHECK_OUT)/cell_models.v $(CHECK_OUT)/icg_slvt_model.v
+	$(call need_files,$(FINAL_DEF) $(FINAL_NETLIST))
+	CHECK_DEF=$(FINAL_DEF) CHECK_PLUSARGS=$(CHECK_OUT)/scan_chains.f $(LAYOUT_CHECK) checks/scan_chains.tcl > $(CHECK_OUT)/scan_chains.log 2>&1 || { grep -E 'FAULT|FAIL|Error' $(CHECK_OUT)/scan_chains.log; exit 1; }
+	@grep '^chain lengths' $(CHECK_OUT)/scan_chains.log
+	printf '%s\n' $(CHECK_OUT)/cell_models.v $(SCAN_MODELS) $(FINAL_NETLIST) checks/scan_shift_tb.sv > $(CHECK_OUT)/scan_shift.f
+	$(SIM_NETLIST_RUN) -f $(CHECK_OUT)/scan_shift.f -f $(CHECK_OUT)/scan_chains.f --top scan_shift_tb > $(CHECK_OUT)/scan_shift.log 2>&1; \
+	  status=$$?; grep -E '^(chain [0-7]:|SCAN SHIFT)' $(CHECK_OUT)/scan_shift.log; \
+	  grep -q 'SCAN SHIFT PASS' $(CHECK_OUT)/scan_shift.log && test $$status -eq 0 || { grep -iE '^(error|fatal)' $(CHECK_OUT)/scan_shift.log; exit 1; }
+
+check-scan-shift-bad: $(CHECK_OUT)/cell_models.v $(CHECK_OUT)/icg_slvt_model.v
+	$(call need_files,$(FINAL_DEF))
+	CHECK_DEF=$(FINAL_DEF) CHECK_PLUSARGS=$(CHECK_OUT)/scan_chains.f $(LAYOUT_CHECK) checks/scan_chains.tcl > $(CHECK_OUT)/scan_chains.log 2>&1
+	CHECK_DEF=$(FINAL_DEF) BAD_NETLIST=$(CHECK_OUT)/swapped_scan.v $(LAYOUT_CHECK) tests/cases/swap_scan_inputs.tcl > $(CHECK_OUT)/swapped_scan.log 2>&1
+	printf '%s\n' $(CHECK_OUT)/cell_models.v $(SCAN_MODELS) $(CHECK_OUT)/swapped_scan.v checks/scan_shift_tb.sv > $(CHECK_OUT)/scan_shift_bad.f
+	@if $(SIM_NETLIST_RUN) -f $(CHECK_OUT)/scan_shift_bad.f -f $(CHECK_OUT)/scan_chains.f --top scan_shift_tb > $(CHECK_OUT)/scan_shift_bad.log 2>&1; then \
+	  echo "scan shift check passed a netlist with swapped scan inputs"; exit 1; fi
+	@grep -E '^chain 0: .*, [1-9][0-9]* wrong' $(CHECK_OUT)/scan_shift_bad.log
+	@echo "scan shift check: fails on swapped scan inputs in chain 0"
+
+# SLVT share of the placed cells, and a copy with every third LVT cell on SLVT
+check-vt-share:
+	$(call need_files,$(FINAL_DEF))
+	@mkdir -p $(CHECK_OUT)
+	CHECK_DEF=$(FINAL_DEF) $(LAYOUT_CHECK) checks/vt_share.tcl > $(CHECK_OUT)/vt_share.log 2>&1; \
+	  status=$$?; grep -E '^(cells|VT SHARE)|Error' $(CHECK_OUT)/vt_share.log; test $$status -eq 0
+	CHECK_DEF=$(FINAL_DEF) BAD_DEF=$(CHECK_OUT)/slvt_swap.def $(LAYOUT_CHECK) tests/cases/slvt_swap.tcl > $(CHECK_OUT)/slvt_swap.log 2>&1
+	@if CHECK_DEF=$(CHECK_OUT)/slvt_swap.def $(LAYOUT_CHECK) checks/vt_share.tcl > $(CHECK_OUT)/vt_share_bad.log 2>&1; then \
+	  echo "Vt share check passed a layout with too much SLVT"; exit 1; fi
+	@grep -q 'VT SHARE FAIL: SLVT' $(CHECK_OUT)/vt_share_bad.log
+	@echo "Vt share check: fails on a layout with every third LVT cell on SLVT"
+
+# Clock insertion and skew at SS, and a copy with weak buffers above one register
+check-clock-figures:
+	$(call need_files,$(FINAL_DEF) $(FINAL_SPEF))
+	@mkdir -p $(CHECK_OUT)
+	CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) $(LAYOUT_CHECK) checks/clock_figures.tcl > $(CHECK_OUT)/clock_figures.log 2>&1; \
+	  status=$$?; grep -E '^(clk|ring_clk|FAULT|CLOCK FIGURES)|Error' $(CHECK_OUT)/clock_figures.log; test $$status -eq 0
+	CHECK_DEF=$(FINAL_DEF) BAD_DEF=$(CHECK_OUT)/weak_clock_branch.def $(LAYOUT_CHECK) tests/cases/weak_clock_branch.tcl > $(CHECK_OUT)/weak_clock_branch.log 2>&1
+	@if CHECK_DEF=$(CHECK_OUT)/weak_clock_branch.def CHECK_SPEF=$(FINAL_SPEF) $(LAYOUT_CHECK) checks/clock_figures.tcl > $(CHECK_OUT)/clock_figures_bad.log 2>&1; then \
+	  echo "clock check passed a layout with a weak clock branch"; exit 1; fi
+	@grep -q 'CLOCK FIGURES FAIL' $(CHECK_OUT)/clock_figures_bad.log
+	@echo "clock check: fails on a layout with weak buffers above one register"
+
+# Port timing of each corner's view against the routed block, and an SS view
+# with one port's setup raised by 25 ps
+VIEW_CHECK = CHECK_OUT=$(CHECK_OUT) CHECK_DEF=$(FINAL_DEF) CHECK_SDC=$(VIEWS)/sdc/func.sdc DESIGN_TOP=$(DESIGN) $(LAYOUT_CHECK) checks/view_timing.tcl
+
+check-view-timing:
+	@mkdir -p $(CHECK_OUT)
+	@for corner in ss tt ff; do \
+	  view=$(VIEWS)/$(DESIGN)_$$corner.lib; spef=$(VIEWS)/$(DESIGN)_$$corner.spef; \
+	  for file in $(FINAL_DEF) $(VIEWS)/sdc/func.sdc $$view $$spef; do \
+	    test -s $$file || { echo "VIEW TIMING FAIL ($$corner): $$file is missing"; exit 1; }; done; \
+	  CHECK_SIDE=block CHECK_CORNER=$$corner CHECK_VIEW=$$view CHECK_SPEF=$$spef $(VIEW_CHECK) > $(CHECK_OUT)/view_timing_block_$$corner.log 2>&1 || \
+	    { grep -E 'FAIL|Error' $(CHECK_OUT)/view_timing_block_$$corner.log; echo "VIEW TIMING FAIL ($$corner): the block did not time"; exit 1; }; \
+	  CHECK_SIDE=view CHECK_CORNER=$$corner CHECK_VIEW=$$view $(VIEW_CHECK) > $(CHECK_OUT)/view_timing_$$corner.log 2>&1; \
+	  status=$$?; grep -E '^(FAULT|[A-Z][A-Z]:|VIEW TIMING)|Error' $(CHECK_OUT)/view_timing_$$corner.log; test $$status -eq 0 || exit 1; \
+	done
+	CHECK_VIEW=$(VIEWS)/$(DESIGN)_ss.lib BAD_VIEW=$(CHECK_OUT)/shifted_view_ss.lib tclsh tests/cases/shift_view_port.tcl
+	@CHECK_SIDE=block CHECK_CORNER=ss CHECK_VIEW=$(VIEWS)/$(DESIGN)_ss.lib CHECK_SPEF=$(VIEWS)/$(DESIGN)_ss.spef $(VIEW_CHECK) > $(CHECK_OUT)/view_timing_block_bad.log 2>&1
+	@if CHECK_SIDE=view CHECK_CORNER=ss CHECK_VIEW=$(CHECK_OUT)/shifted_view_ss.lib $(VIEW_CHECK) > $(CHECK_OUT)/view_timing_bad.log 2>&1; then \
+	  echo "view timing check passed a view with a shifted setup"; exit 1; fi
+	@grep -q 'FAULT bc_in_data\[5\] setup_rise' $(CHECK_OUT)/view_timing_bad.log
+	@echo "view timing check: fails on an SS view with the setup of bc_in_data[5] raised by 25 ps"

@@ -3,19 +3,24 @@
 
 THREADS := 8
 
+# Each run is pinned to its own set of cores; a second run beside it takes
+# another set (make CPUS=8-15).
+CPUS ?= 0-7
+PIN = taskset -c $(CPUS)
+
 # Synthesis
 SYNTH_TOOL := gatesyn
 SYNTH_VERSION := $(shell $(SYNTH_TOOL) --version 2>/dev/null | head -1)
 SYNTH_SCRIPT := tools/synth.tcl
-SYNTH_RUN = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
+SYNTH_RUN = $(PIN) $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 
 # Placement and routing
 PNR_TOOL := laypnr
 PNR_VERSION := $(shell $(PNR_TOOL) -version 2>/dev/null | head -1)
-PNR_RUN = $(PNR_TOOL) -exit -no_splash -no_init -threads $(THREADS)
+PNR_RUN = $(PIN) $(PNR_TOOL) -exit -no_splash -no_init -threads $(THREADS)
 
 # Pictures: the layout tool draws none, so OpenROAD reads the stage DEF
-VIEWER_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init -threads $(THREADS)
+VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(PIN) openroad -exit -no_splash -no_init -threads $(THREADS)
 
 # Simulation and equivalence
 SIM_TOOL := poppy
@@ -30,3 +35,12 @@ PNR_UNMATCHED := STA-03(49|5[0-9]|6[0-9])|STA-047[0-9]|STA-3294
 
 # Pictures go into runs/ shrunk to a few colours
 IMAGE_SHRINK = magick $(1) -resize 600x -colors 16 $(2)
+
+# Four-state simulation for the project checks
+SIM_RUN = $(SIM_TOOL) sim
+
+# Cell models for netlist simulation, from the functions in the kit's Liberty
+CELL_MODELS = yosys -q -p 'read_liberty -ignore_miss_func $(1); write_verilog -noattr $(2)'
+
+# Netlist simulation; the generated cell models carry no time unit
+SIM_NETLIST_RUN = $(SIM_RUN) --timescale 1ns/1ps --threads $(THREADS)

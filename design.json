@@ -73,7 +73,11 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=west_reset_during_tile"
+      "+test=basic",
+      "+test=load_reset +victim=0",
+      "+test=load_reset +victim=1",
+      "+test=packet_reset +victim=0",
+      "+test=packet_reset +victim=1"
     ]
   },
   "spec": "doc/specification.rst",

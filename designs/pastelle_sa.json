@@ -62,7 +62,16 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=pipeline",
+      "+test=overflow",
+      "+test=tiles",
+      "+test=hazards",
+      "+test=reset_clk",
+      "+test=reset_ring",
+      "+test=reset_commit",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -83,6 +83,7 @@
   "spec": "doc/specification.rst",
   "model": "tb/pastelle_model.sv",
   "macros": [
+    "pastelle_sa",
     "fakeram_256x128",
     "fakeram7_64x256",
     "fakeregfile_128x64"

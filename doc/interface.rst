@@ -263,7 +263,9 @@ k of 0 or above the maximum                 Taken as the maximum.
 commit while centroids are outstanding      Waits until none is queued or in flight.
 config write while a commit is pending      Dropped; status bit 3.
 coordinate RAM: tile write, gather and      Tile writes first, then the gather, then the ball query. Only the
-ball query in one cycle                     latency of a centroid changes.
+ball query in one cycle                     latency of a centroid changes. A tile sent again with the values the
+                                            RAMs already hold therefore leaves every packet as it was, although
+                                            status bit 1 is set.
 two events on one sticky status bit         The bit is a level; any number of events set it once.
 clear and event in the same cycle           Order free: the event may or may not survive.
 ==========================================  ====================================================================

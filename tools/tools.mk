@@ -44,3 +44,7 @@ CELL_MODELS = yosys -q -p 'read_liberty -ignore_miss_func $(1); write_verilog -n
 
 # Netlist simulation; the generated cell models carry no time unit
 SIM_NETLIST_RUN = $(SIM_RUN) --timescale 1ns/1ps --threads $(THREADS)
+
+# Synthesis of the pair around the hardened block
+PAIR_SYNTH_SCRIPT := tools/synth_pair.tcl
+PAIR_SYNTH_RUN = $(PIN) $(SYNTH_TOOL) $(PAIR_SYNTH_SCRIPT)

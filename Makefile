@@ -1,9 +1,10 @@
-# Pastelle-SA flow from RTL through placement; a stage reruns only when the
-# sha256 of its inputs changes.
+# Pastelle-SA flow from RTL to GDS and timing views; a stage reruns only when
+# the sha256 of its inputs changes.
 
 DESIGN := pastelle_sa
 BUILD := build/$(DESIGN)
 LOGS := $(BUILD)/logs
+VIEWS := $(BUILD)/views
 
 include tools/tools.mk
 
@@ -11,17 +12,21 @@ SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("desig
 SETTINGS := flow/settings.tcl
 PLATFORM := flow/platform.tcl
 FUNC_SDC := constraints/func.sdc constraints/common.sdc /opt/signoff/sdc.tcl
-LIBRARY := flow/load.tcl flow/constraints.tcl flow/checks.tcl flow/save.tcl $(SETTINGS) $(PLATFORM)
+LIBRARY := flow/load.tcl flow/constraints.tcl flow/checks.tcl flow/save.tcl flow/extract.tcl $(SETTINGS) $(PLATFORM)
 
 export FLOW_SETTINGS := $(SETTINGS)
 export DESIGN_TOP := $(DESIGN)
 
-.PHONY: synth floorplan place ci-flow outline clean force
+.PHONY: synth floorplan place cts route final views ci-flow outline clean force
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/5_place.odb runs/$(DESIGN)_place.png
+cts: $(BUILD)/6_cts.odb
+route: $(BUILD)/7_route.odb
+final: $(BUILD)/final.gds runs/$(DESIGN)_final.png
+views: $(foreach corner,ss tt ff,$(VIEWS)/$(DESIGN)_$(corner).lib) $(VIEWS)/$(DESIGN).lef
 ci-flow: place
 	@grep -E '^(worst slack|tns max|Design area)' $(LOGS)/5_place.log
 
@@ -48,14 +53,16 @@ $(BUILD)/synth.v: $(BUILD)/stamps/synth
 	$(call unmatched,$(LOGS)/1_synth.log,$(SYNTH_UNMATCHED))
 	@grep -E '$(SYNTH_RELAXED)' $(LOGS)/1_synth.log || true
 
-# Layout stages: STAGE_INPUT is the previous stage's database
+# Layout stages: STAGE_INPUT is the previous stage's database; the corners
+# and a mode's constraints other than func.sdc are the optional fourth and
+# fifth arguments.
 define layout_stage
 $(BUILD)/stamps/$(1): $(2) force
-	$$(call stamp,$(2) $(3) $(LIBRARY) $(FUNC_SDC) tools/tools.mk,$$(PNR_VERSION))
+	$$(call stamp,$(2) $(3) $(LIBRARY) $(FUNC_SDC) $(5) tools/tools.mk,$$(PNR_VERSION) $(4))
 
 $(BUILD)/$(1).odb: $(BUILD)/stamps/$(1)
 	@mkdir -p $(LOGS)
-	STAGE_INPUT=$(2) STAGE_OUTPUT=$$@ STAGE_SDC=constraints/func.sdc \
+	STAGE_INPUT=$(2) STAGE_OUTPUT=$$@ STAGE_SDC=$(or $(5),constraints/func.sdc) STAGE_CORNERS="$(or $(4),slow)" \
 	  $$(PNR_RUN) $(firstword $(3)) > $(LOGS)/$(1).log 2>&1 || { tail -30 $(LOGS)/$(1).log; exit 1; }
 	$$(call unmatched,$(LOGS)/$(1).log,$$(PNR_UNMATCHED))
 endef
@@ -63,7 +70,46 @@ endef
 $(eval $(call layout_stage,2_floorplan,$(BUILD)/synth.v,flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl))
 $(eval $(call layout_stage,3_scan,$(BUILD)/2_floorplan.odb,flow/scan_swap.tcl))
 $(eval $(call layout_stage,4_global_place,$(BUILD)/3_scan.odb,flow/global_place.tcl))
-$(eval $(call layout_stage,5_place,$(BUILD)/4_global_place.odb,flow/place.tcl flow/scan_stitch.tcl))
+$(eval $(call layout_stage,5_place,$(BUILD)/4_global_place.odb,flow/place.tcl))
+$(eval $(call layout_stage,6_cts,$(BUILD)/5_place.odb,flow/cts.tcl flow/scan_stitch.tcl scripts/clock_report.tcl,slow fast))
+$(eval $(call layout_stage,7_route,$(BUILD)/6_cts.odb,flow/route.tcl scripts/clock_report.tcl,slow fast))
+$(eval $(call layout_stage,7_eco_shift,$(BUILD)/7_route.odb,flow/eco.tcl,slow fast,constraints/shift.sdc))
+$(eval $(call layout_stage,7_eco,$(BUILD)/7_eco_shift.odb,flow/eco.tcl,slow fast))
+$(eval $(call layout_stage,8_final,$(BUILD)/7_eco.odb,flow/final.tcl scripts/clock_report.tcl,slow fast))
+
+# GDS: the routed DEF with the cells' layouts. The memories have none and
+# stay empty cells.
+GDS_CELLS = $(shell STAGE_LIST=cell_gds $(LIST_SETTING))
+GDS_LEFS = $(shell STAGE_LIST=lefs $(LIST_SETTING))
+LIST_SETTING = tclsh flow/list.tcl
+
+$(BUILD)/final.gds: $(BUILD)/8_final.odb scripts/gds_merge.py
+	klayout -zz -r scripts/gds_merge.py -rd design=$(BUILD)/final.def -rd top=$(DESIGN) \
+	  -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd lefs="$(GDS_LEFS)" \
+	  -rd cells="$(GDS_CELLS)" -rd allow_empty='fake.*' -rd out=$@ > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
+
+# Picture of the routed block
+runs/$(DESIGN)_final.png: $(BUILD)/8_final.odb flow/picture.tcl
+	PICTURE_DEF=$(BUILD)/final.def PICTURE_FILE=$(BUILD)/final.png PICTURE_WIDTH=900 \
+	  $(VIEWER_RUN) flow/picture.tcl > $(LOGS)/picture_final.log 2>&1 || { tail -20 $(LOGS)/picture_final.log; exit 1; }
+	$(call IMAGE_SHRINK,$(BUILD)/final.png,$@)
+
+# Views: one session a corner, from constraints without set_driving_cell,
+# whose cell would be counted into every arc of the model.
+view_corner = $(patsubst ss,slow,$(patsubst tt,typical,$(patsubst ff,fast,$(1))))
+
+$(VIEWS)/sdc/func.sdc: constraints/func.sdc constraints/common.sdc
+	@mkdir -p $(@D)
+	cp constraints/func.sdc $@
+	grep -v '^set_driving_cell' constraints/common.sdc > $(@D)/common.sdc
+
+$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/8_final.odb $(VIEWS)/sdc/func.sdc flow/views.tcl $(LIBRARY) tools/tools.mk
+	STAGE_INPUT=$< STAGE_OUTPUT=$@ STAGE_SDC=$(VIEWS)/sdc/func.sdc STAGE_CORNERS=$(call view_corner,$*) \
+	  $(if $(filter ss,$*),VIEW_LEF=$(VIEWS)/$(DESIGN).lef) \
+	  $(PNR_RUN) flow/views.tcl > $(LOGS)/9_views_$*.log 2>&1 || { tail -20 $(LOGS)/9_views_$*.log; exit 1; }
+	$(call unmatched,$(LOGS)/9_views_$*.log,$(PNR_UNMATCHED))
+
+$(VIEWS)/$(DESIGN).lef: $(VIEWS)/$(DESIGN)_ss.lib
 
 # Picture of the placed block
 runs/$(DESIGN)_place.png: $(BUILD)/5_place.odb flow/picture.tcl

@@ -5,7 +5,19 @@ set_thread_count $thread_count
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
-foreach lib [concat $slow_libs $macro_libs] { read_liberty $lib }
+
+# Stages up to placement time the slow corner alone. The memories have one
+# view, which serves every corner.
+set corners slow
+if {[info exists ::env(STAGE_CORNERS)]} { set corners $::env(STAGE_CORNERS) }
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [concat [set ${corner}_libs] $macro_libs] { read_liberty -corner $corner $lib }
+  }
+} else {
+  foreach lib [concat [set ${corners}_libs] $macro_libs] { read_liberty $lib }
+}
 
 set design_input $::env(STAGE_INPUT)
 if {[file extension $design_input] eq ".odb"} {

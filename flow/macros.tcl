@@ -72,7 +72,7 @@ set weight_rams [by_name [dict get $memories fakeram7_64x256]]
 lassign [memory_size [lindex $weight_rams 0]] weight_width weight_height
 set south_y [expr {ceil($core_y0 / 0.048) * 0.048}]
 place_memory [lindex $weight_rams 0] $core_x0 $south_y MY
-place_memory [lindex $weight_rams 1] $core_x0 [expr {$south_y + $weight_height}] MY
+place_memory [lindex $weight_rams 1] $core_x0 [expr {$south_y + $weight_height + $memory_stack_gap}] MY
 place_memory [lindex $weight_rams 2] [expr {floor(($core_x1 - $weight_width) / $site_width) * $site_width}] $south_y R0
 
 foreach inst [concat {*}[dict values $memories]] {

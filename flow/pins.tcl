@@ -64,7 +64,9 @@ foreach west $west_pins {
 # North pins
 # The placer refuses horizontal layers on a horizontal edge, so these shapes
 # are drawn directly. Clocks take M6 at the middle of the edge, the static
-# and reset inputs M4 beside them.
+# and reset inputs M4 beside them. Each is a wire of its layer's width on the
+# top track inside the die, since the router cannot enter a wider shape on a
+# horizontal layer.
 set tech [ord::get_db_tech]
 set north_pins {
   M4 inst_id[3] M4 inst_id[2] M4 inst_id[1] M4 inst_id[0] M4 scan_en M4 rst_n
@@ -86,12 +88,14 @@ foreach {layer_name port} $north_pins {
       error "north pin $port would sit above [$inst getName]"
     }
   }
+  lassign [dict get $layer_tracks $layer_name] offset pitch width
+  set track [expr {$offset + floor(($die_y1 - $offset - $width / 2) / $pitch) * $pitch}]
   set bterm [$block findBTerm $port]
   set bpin [odb::dbBPin_create $bterm]
   set dbu_x0 [ord::microns_to_dbu [expr {$x - $north_size / 2}]]
   set dbu_x1 [ord::microns_to_dbu [expr {$x + $north_size / 2}]]
-  set dbu_y0 [ord::microns_to_dbu [expr {$die_y1 - $north_size}]]
-  set dbu_y1 [ord::microns_to_dbu $die_y1]
+  set dbu_y0 [ord::microns_to_dbu [expr {$track - $width / 2}]]
+  set dbu_y1 [ord::microns_to_dbu [expr {$track + $width / 2}]]
   odb::dbBox_create $bpin [$tech findLayer $layer_name] $dbu_x0 $dbu_y0 $dbu_x1 $dbu_y1
   $bpin setPlacementStatus FIRM
   incr index

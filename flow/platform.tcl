@@ -9,14 +9,22 @@ set thread_count 8
 # LVT is the main flavour; SLVT is allowed on up to 32% of the cells.
 set flavours {LVT SLVT}
 set cell_lefs {}
-set slow_libs {}
+set cell_gds {}
 foreach flavour $flavours {
   set tag [string map {VT ""} $flavour]
   lappend cell_lefs $lef_dir/asap7sc7p5t_28_${tag}_1x_220121a.lef
-  foreach group {AO INVBUF OA SIMPLE} {
-    lappend slow_libs {*}[glob $lib_dir/asap7sc7p5t_${group}_${flavour}_SS_nldm_*.lib.gz]
+  lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_${tag}_220121a.gds
+}
+
+# Corners: slow (SS, 0.63 V, 100 C) for setup, fast (FF) for hold, typical (TT)
+foreach {corner process} {slow SS fast FF typical TT} {
+  set ${corner}_libs {}
+  foreach flavour $flavours {
+    foreach group {AO INVBUF OA SIMPLE} {
+      lappend ${corner}_libs {*}[glob $lib_dir/asap7sc7p5t_${group}_${flavour}_${process}_nldm_*.lib.gz]
+    }
+    lappend ${corner}_libs $lib_dir/asap7sc7p5t_SEQ_${flavour}_${process}_nldm_220123.lib
   }
-  lappend slow_libs $lib_dir/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib
 }
 
 # Memories

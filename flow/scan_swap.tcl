@@ -36,6 +36,29 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Clock gates that synthesis inferred come with their test enable tied low,
+# which would stop the flops behind them from shifting. They take scan_en,
+# and a tie cell left without loads goes.
+set opened 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set test_pin [$inst findITerm SE]
+  set test_net [$test_pin getNet]
+  if {$test_net ne "NULL"} {
+    set driver [$test_net getFirstOutput]
+    if {$driver ne "NULL" && ![string match TIELO* [[[$driver getInst] getMaster] getName]]} continue
+  }
+  $test_pin disconnect
+  $test_pin connect $scan_enable
+  incr opened
+  if {$test_net ne "NULL" && [llength [$test_net getITerms]] == 1} {
+    set tie [[$test_net getFirstOutput] getInst]
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $test_net
+  }
+}
+puts "connected the test enable of $opened inferred clock gates to scan_en"
+
 # Constraints name the flops, so they are read once the swap is done
 source flow/constraints.tcl
 

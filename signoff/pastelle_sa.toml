@@ -32,4 +32,26 @@ model = ["models/fakeregfile_128x64.v"]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+reason = "scan flip-flops are swapped in after the floorplan and stitched once the clock tree stands"
+
+# Crossings between clk and ring_clk, and the asynchronous inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset enters its own domain through a two-stage synchronizer, for assertion and release"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.commit_request*", "u_ring.clear_request*", "u_cdc.core_commit_acknowledge*", "u_cdc.core_clear_acknowledge*", "u_cdc.sticky_status*"]
+reason = "request, acknowledge and status levels, each through a two-stage synchronizer in the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.ring_config*", "u_ring.clear_mask*"]
+reason = "held by the ring while its request stands, and sampled by clk only after the request has crossed"
+
+[[crossing]]
+scheme = "static"
+from = ["inst_id", "scan_en", "test_mode"]
+reason = "inst_id is tied at the top level, scan_en and test_mode are held for the whole of each mode"

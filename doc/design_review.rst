@@ -138,7 +138,9 @@ edge and the split of the IR drop are close to their limits and are watched.
        at the east instance fails hold by 12 ps, while setup has 90.5 ps to
        spare.
      - medium
-     - Open. A hold margin at the chain, ring and scan ports, sized for a
-       stated skew between instances, goes into the constraints and into
-       pastelle_pair, and the skew is stated in the integration notes.
-     - Flat hold of pastelle_pair at SS and FF with the stated skew.
+     - Fixed. The minimum delay of every chain, ring and scan port is -15 ps
+       in both modes, so each block keeps 15 ps of hold margin and neighbours
+       may differ by 30 ps of clock arrival. The integration notes state that
+       limit.
+     - Flat timing of pastelle_pair at SS and FF with 30 ps of skew either
+       way across the shared edge.

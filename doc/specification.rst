@@ -295,8 +295,9 @@ Every east pin sits at the offset and layer of its west partner, on M4 or M6.
 The north edge carries the other 10 pins (``clk``, ``ring_clk``, ``rst_n``,
 ``ring_rst_n``, ``scan_en``, ``test_mode`` and ``inst_id``), also on M4 and
 M6. Those layers run horizontally along a horizontal edge, which the pin placer
-rejects, so the north pins are drawn by script at the boundary and the top
-level reaches them from above by a via. Signals route on M1 to M7.
+rejects, so the north pins are drawn by script. Each is a wire of its layer's
+width on the top track just inside the die, which the router can enter, and
+the top level reaches it from above by a via. Signals route on M1 to M7.
 
 Chain timing
 ~~~~~~~~~~~~
@@ -310,11 +311,14 @@ own side. The flat path has 937.5 - 28 = 909.5 ps, which leaves
 the same 500 ps. The ring ports take 1.8 ns of the 4 ns ring period, and their
 paths are one register and a pin on each side.
 
-The minimum input and output delay on chain, scan and ring ports is 0, so each
-block repairs hold on its own side as though its neighbour added no delay. The
-8 ps of hold uncertainty is then the only allowance for clock skew between
-abutted instances, and a margin for a stated skew is still open
-(*Pastelle-SA design review*, row C3).
+The limits put the minimum input and output delay of chain, scan and ring
+ports at 0, so each block repairs hold on its own side as though its neighbour
+added no delay. That alone would leave only the 8 ps of hold uncertainty for
+clock skew between abutted instances (*Pastelle-SA design review*, row C3). The
+constraints therefore set the minimum delays of these ports to -15 ps, so each
+block keeps 15 ps of hold margin at every abutted port. Two neighbours then
+close hold flat with up to 30 ps of clock skew between them, and the
+integration notes state that limit. Setup keeps 90.5 ps at the shared edge.
 
 Clocks, power and cells
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -327,7 +331,8 @@ every register, the port registers on both edges included. Skew is at most
 array time as one.
 
 The grid has M1 rails and straps on M2 to M7, with the block's supply pins on
-M7. M8 and M9 carry the chip grid. Of the 3% static drop allowed on each rail,
+M7. The M5 straps stand 2.7 um apart, twice as dense as the first grid,
+because the index RF dropped 1.1% with straps 5.4 um apart. M8 and M9 carry the chip grid. Of the 3% static drop allowed on each rail,
 1% (6.3 mV) is spent inside the block and 2% in the chip grid, which
 pastelle_pair models. The analysis assumes 2 mW for each SRAM macro, so the IR
 figures are estimates.
@@ -413,13 +418,18 @@ Test
 ----
 
 The block has full scan on SDFH flip-flops, which have only an inverted
-output, so the chains invert. Eight chains are stitched by location after
-global placement. Chains 0 to 6 hold the clk registers with balanced lengths,
+output, so the chains invert. Eight chains are stitched once the clock tree
+stands, in clock order: each chain visits the leaves of the tree from the
+latest arrival to the earliest, and the flops of one leaf by nearest
+neighbour. Stitching by location alone made a third of all shifts miss hold
+at FF and took about 8,000 hold buffers; clock order takes about 2,200. Chains 0 to 6 hold the clk registers with balanced lengths,
 and chain 7 holds the ring_clk registers and shifts on ``ring_clk``. No chain
 ends on the first stage of a synchronizer. The SRAM macros are not scanned.
 
 Clock gates are ICG cells behind ``pastelle_clock_gate``, and their test
-enable is ``scan_en`` or ``test_mode``. In test mode both reset synchronizers
+enable is ``scan_en`` or ``test_mode``. Synthesis infers more gates, which
+come with the test enable tied low, and the scan stage connects it to
+``scan_en`` so that the flops behind them shift. In test mode both reset synchronizers
 pass the pin straight through, so the tester controls reset directly.
 
 =======  =========  ===========  ==========  ==========

@@ -67,6 +67,8 @@
       "+test=overflow",
       "+test=tiles",
       "+test=hazards",
+      "+test=backpressure",
+      "+test=extremes",
       "+test=reset_clk",
       "+test=reset_ring",
       "+test=reset_commit",

@@ -5,7 +5,7 @@ CHECK_OUT := build/checks
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/pastelle_sa.json"))["files"]))')
 MODEL_FILES := models/fakeram_256x128.v models/fakeram7_64x256.v models/fakeregfile_128x64.v models/icg_cell_model.v
 
-.PHONY: check-reset-x check-targets check-targets-floorplan check-faults ci ci-signoff ci-early signoff \
+.PHONY: check-reset-x check-targets check-targets-floorplan ci ci-signoff ci-early signoff signoff-block signoff-pair signoff-checks \
   check-scan-shift check-scan-shift-bad check-vt-share check-clock-figures check-view-timing check-layout
 
 # Four-state reset check, and the same run with an unknown chain input, which must fail
@@ -27,7 +27,7 @@ check-targets-floorplan: $(BUILD)/2_floorplan.odb
 	CHECK_FLOORPLAN=1 CHECK_DEF=$(BUILD)/2_floorplan.def $(PNR_RUN) checks/targets.tcl > $(CHECK_OUT)/targets_floorplan.log 2>&1 || { grep -E 'FAULT|TARGETS|Error' $(CHECK_OUT)/targets_floorplan.log; exit 1; }
 	@grep -E '^(start utilization|TARGETS)' $(CHECK_OUT)/targets_floorplan.log
 
-check-targets: check-targets-floorplan $(TARGET_DEF)
+check-targets: check-targets-floorplan $(basename $(TARGET_DEF)).odb
 	CHECK_DEF=$(TARGET_DEF) $(PNR_RUN) checks/targets.tcl > $(CHECK_OUT)/targets.log 2>&1 || { grep -E 'FAULT|TARGETS|Error' $(CHECK_OUT)/targets.log; exit 1; }
 	@grep -E '^(core|chain lengths|TARGETS)' $(CHECK_OUT)/targets.log
 	CHECK_DEF=$(TARGET_DEF) BAD_DEF=$(CHECK_OUT)/moved_pin.def $(PNR_RUN) tests/cases/move_east_pin.tcl > $(CHECK_OUT)/moved_pin.log 2>&1
@@ -123,3 +123,34 @@ check-view-timing:
 	  echo "view timing check passed a view with a shifted setup"; exit 1; fi
 	@grep -q 'FAULT bc_in_data\[5\] setup_rise' $(CHECK_OUT)/view_timing_bad.log
 	@echo "view timing check: fails on an SS view with the setup of bc_in_data[5] raised by 25 ps"
+
+# CI: sign-off's source checks at both levels, the flow through the clock
+# tree with its checks, equivalence, and sign-off's early checks.
+SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants
+EARLY_DEF ?= $(BUILD)/6_cts.def
+
+ci-signoff:
+	signoff run signoff/pastelle_sa.toml --only $(SIGNOFF_CI_CHECKS) -j $(THREADS) --out build/signoff-ci/pastelle_sa
+	signoff run signoff/pastelle_pair.toml --only $(SIGNOFF_CI_CHECKS) -j $(THREADS) --out build/signoff-ci/pastelle_pair
+
+ci-early: $(basename $(EARLY_DEF)).odb views pair-synth
+	signoff run signoff/pastelle_sa.toml --early $(EARLY_DEF) -j $(THREADS) --out build/signoff-ci/pastelle_sa.early
+	signoff run signoff/pastelle_pair.toml --early $(PAIR_SYNTH) -j $(THREADS) --out build/signoff-ci/pastelle_pair.early
+
+ci: ci-signoff check-reset-x ci-flow check-targets equiv ci-early
+	@echo "CI: every step passed"
+
+# Sign-off: every level rebuilt to GDS and views, the sign-off command at each
+# level, one at a time, and the project's own checks. Every part runs, and the
+# target fails if any part failed.
+signoff-block: final views
+	signoff run signoff/pastelle_sa.toml -j $(THREADS)
+
+signoff-pair: pair signoff-block
+	signoff run signoff/pastelle_pair.toml -j $(THREADS)
+
+signoff-checks: final views pair
+	$(MAKE) -k check-reset-x check-targets check-layout flat-timing flat-timing-bad
+
+signoff:
+	$(MAKE) -k signoff-block signoff-pair signoff-checks

@@ -6,19 +6,22 @@ foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 read_def $::env(CHECK_DEF)
 set block [ord::get_db_block]
 
-# First flop whose scan input is reached from a net through buffers
+# First flop whose scan input is reached from a net through buffers, on any
+# branch, since repair may have buffered a flop's output for its other loads
 proc first_flop {net} {
-  for {set depth 0} {$depth < 12} {incr depth} {
-    set next ""
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} { return $inst }
-      if {[string match BUF* $master] || [string match HB* $master]} { set next [[$inst getFirstOutput] getNet] }
+  set nets [list $net]
+  for {set depth 0} {$depth < 12 && [llength $nets]} {incr depth} {
+    set next_nets {}
+    foreach current $nets {
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} { return $inst }
+        if {[regexp {^(BUF|HB|INV)} $master]} { lappend next_nets [[$inst getFirstOutput] getNet] }
+      }
     }
-    if {$next eq ""} break
-    set net $next
+    set nets $next_nets
   }
   error "no scan input behind [$net getName]"
 }

@@ -28,10 +28,11 @@ equiv: $(BUILD)/$(EQUIV_STAGE).odb
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['clk', 'ring_clk']"; \
 	  echo "control_rule: off"; \
+	  echo "clock_gates: as_enables"; \
 	  echo "reset: {rst_n: 0, ring_rst_n: 0}"; \
 	  echo "reset_cycles: 8"; \
 	  echo "constants: {scan_en: 0, test_mode: 0}"; \
-	  echo "hints: ['$(realpath $(BUILD))/synth_stages']"; \
+	  echo "hints: ['$(realpath $(BUILD))/synth_hints']"; \
 	  echo "budget_wall_s: 1500"; \
 	  echo "threads: $(THREADS)"; \
 	  echo "report_json: 'report.json'"; \

@@ -29,6 +29,9 @@ set_dont_touch [get_cells -hierarchical *u_icg*]
 
 synthesize -stages $out/synth_stages
 
+# Hints for the equivalence check: clock gates and kept registers
+write_hints $out/synth_hints
+
 # Results
 report_results > $out/synth_results.txt
 report_cell_usage > $out/synth_cells.txt

@@ -31,6 +31,7 @@ equiv: $(BUILD)/$(EQUIV_STAGE).odb
 	  echo "clock_gates: as_enables"; \
 	  echo "reset: {rst_n: 0, ring_rst_n: 0}"; \
 	  echo "reset_cycles: 8"; \
+	  echo "unset_registers: chosen_after_reset"; \
 	  echo "constants: {scan_en: 0, test_mode: 0}"; \
 	  echo "hints: ['$(realpath $(BUILD))/synth_hints']"; \
 	  echo "budget_wall_s: 1500"; \

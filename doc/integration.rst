@@ -42,8 +42,8 @@ North edge
 ----------
 
 The north pins are wires of their layer's width on the top track inside the
-outline, reached from above by a via. Nothing else of the block lies on their
-track within 0.2 um of them.
+outline, reached from above by a via. Within 0.2 um of each pin, no other net
+of the block has metal or vias on the pin's track or on the layer above it.
 
 ================  =====  ======================  ==========================================
 pin               layer  x (um)                  driven in the pair by
@@ -68,19 +68,27 @@ entering the blocks.
 
 The abstract in the block's views closes every used layer over the whole
 block, the north pins included, so no router can reach them. The pair is
-therefore built with an abstract of its own (``make pair-abstract`` writes
-it to ``build/pastelle_pair/block/pastelle_sa.lef``). It keeps the block's
-real shapes within 1 um of the outline and opens each north pin's track
-0.2 um each side of the pin, after checking on the block's database that no
-other net lies there. The chip should take this abstract, or views written
-the same way.
+therefore built with an abstract of its own (``make pair-abstract`` writes it
+to ``build/pastelle_pair/block/pastelle_sa.lef``). It is the same closed
+abstract with two openings at each north pin, one on the pin's track and one
+on the layer above it, each 0.2 um beyond the pin on both sides. The flow
+checks on the block's database that no other net has metal or vias there.
+The chip should take this abstract, or views written the same way.
+
+Inside the block, ``clk`` and ``ring_clk`` reach their pins on M7, with a V6
+cut onto each pin at x = 62.208-62.240 um and 62.976-63.008 um, which no
+abstract shows. A via from above must keep 45 nm from these cuts,
+and must not join their M7 wires with a jog. The block is 125.28 um wide, no
+multiple of the 64 nm M7 pitch, so in every second instance of a row these
+wires lie 32 nm off the chip's M7 tracks. The pair still breaks the two rules
+at these pins (*010: first pair layout and chip grid*).
 
 Clocks
 ------
 
 Inside the block, each clock has its own tree from the north pin. At SS the
 insertion delay must be at most 350 ps at every register (the routed block
-has 252.7 ps on average and 265.7 ps at most for ``clk``). The chip must
+has 256.4 ps on average and 284.3 ps at most for ``clk``). The chip must
 deliver ``clk`` and ``ring_clk`` to the north pins of neighbouring instances
 within 30 ps of each other. This limit comes from the abutted ports. Each
 block meets hold at every chain and scan port with 15 ps of margin on its
@@ -89,7 +97,7 @@ cover 30 ps of skew. In the pair the two instances' clock pins lie within
 0.2 ps of each other.
 
 The flat timing below shows more room than the 30 ps. As built, the worst
-hold path across the shared edge has 89.4 ps of slack at FF, because the
+hold path across the shared edge has 83.2 ps of slack at FF, because the
 budget counts the neighbour's output from its clock edge, while the real
 path also passes its last register's clock-to-output delay and the cells
 behind it. The chip should still plan for 30 ps, since the margin beyond it
@@ -190,12 +198,12 @@ which must fail.
 ===============  ===========  ==========  ==========
 case             setup SS     hold SS     hold FF
 ===============  ===========  ==========  ==========
-as built         +450.6 ps    +193.0 ps   +89.4 ps
-u_east +30 ps    +480.6 ps    +163.0 ps   +59.4 ps
-u_east -30 ps    +420.6 ps    +223.0 ps   +119.4 ps
-u_east +120 ps   +570.6 ps    +73.0 ps    -30.6 ps
+as built         +457.4 ps    +185.3 ps   +83.2 ps
+u_east +30 ps    +487.4 ps    +155.3 ps   +53.2 ps
+u_east -30 ps    +427.4 ps    +215.3 ps   +113.2 ps
+u_east +120 ps   +577.4 ps    +65.3 ps    -36.8 ps
 ===============  ===========  ==========  ==========
 
 The same run shows the pair's own west inputs and east outputs against the
 mean clock arrival at the port registers inside the instances. Their worst
-hold slack at FF is +12.1 ps at the inputs and +18.8 ps at the outputs.
+hold slack at FF is +12.5 ps at the inputs and +17.8 ps at the outputs.

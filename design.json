@@ -77,7 +77,14 @@
       "+test=load_reset +victim=0",
       "+test=load_reset +victim=1",
       "+test=packet_reset +victim=0",
-      "+test=packet_reset +victim=1"
+      "+test=packet_reset +victim=1",
+      "+test=workload",
+      "+test=relative",
+      "+test=parameters",
+      "+test=commit",
+      "+test=overflow",
+      "+test=ring",
+      "+test=padding"
     ]
   },
   "spec": "doc/specification.rst",

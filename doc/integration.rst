@@ -164,18 +164,17 @@ Views
 Every view comes from the block's routed database, by ``make`` from the
 project root.
 
-============================  ============================================  ===============
-view                          file                                          target
-============================  ============================================  ===============
-LEF abstract                  ``build/pastelle_sa/views/pastelle_sa.lef``   ``views``
-LEF with pin access           ``build/pastelle_pair/block/pastelle_sa.lef`` ``pair-abstract``
-GDS                           ``build/pastelle_sa/final.gds``               ``final``
-netlist                       ``build/pastelle_sa/final.v``                 ``final``
-Liberty, SS, TT and FF        ``build/pastelle_sa/views/pastelle_sa_*.lib`` ``views``
-SPEF                          ``build/pastelle_sa/8_final.spef``            ``final``
-SDC                           ``constraints/func.sdc``, ``shift.sdc`` and
-                              ``common.sdc``
-============================  ============================================  ===============
+========================  ==========================================================  ====================
+view                      file                                                        target
+========================  ==========================================================  ====================
+LEF abstract              ``build/pastelle_sa/views/pastelle_sa.lef``                 ``views``
+LEF with pin access       ``build/pastelle_pair/block/pastelle_sa.lef``               ``pair-abstract``
+GDS                       ``build/pastelle_sa/final.gds``                             ``final``
+netlist                   ``build/pastelle_sa/final.v``                               ``final``
+Liberty, SS, TT and FF    ``build/pastelle_sa/views/pastelle_sa_*.lib``               ``views``
+SPEF                      ``build/pastelle_sa/8_final.spef``                          ``final``
+SDC                       ``constraints/func.sdc``, ``shift.sdc``, ``common.sdc``     in the repository
+========================  ==========================================================  ====================
 
 Each Liberty view is written in a session with only its own corner loaded,
 from constraints without ``set_driving_cell``. The views include the block's

@@ -122,3 +122,7 @@ outline: $(BUILD)/synth.v
 
 clean:
 	rm -rf $(BUILD)
+
+include tools/equiv.mk
+include flow/pair/pair.mk
+include checks/checks.mk

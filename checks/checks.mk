@@ -133,7 +133,7 @@ ci-signoff:
 	signoff run signoff/pastelle_sa.toml --only $(SIGNOFF_CI_CHECKS) -j $(THREADS) --out build/signoff-ci/pastelle_sa
 	signoff run signoff/pastelle_pair.toml --only $(SIGNOFF_CI_CHECKS) -j $(THREADS) --out build/signoff-ci/pastelle_pair
 
-ci-early: $(basename $(EARLY_DEF)).odb views pair-synth
+ci-early: $(basename $(EARLY_DEF)).odb views pair-abstract pair-synth
 	signoff run signoff/pastelle_sa.toml --early $(EARLY_DEF) -j $(THREADS) --out build/signoff-ci/pastelle_sa.early
 	signoff run signoff/pastelle_pair.toml --early $(PAIR_SYNTH) -j $(THREADS) --out build/signoff-ci/pastelle_pair.early
 

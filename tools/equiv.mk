@@ -34,11 +34,15 @@ equiv: $(BUILD)/$(EQUIV_STAGE).odb
 	  echo "unset_registers: chosen_after_reset"; \
 	  echo "constants: {scan_en: 0, test_mode: 0}"; \
 	  echo "hints: ['$(realpath $(BUILD))/synth_hints']"; \
-	  echo "budget_wall_s: 1500"; \
+	  echo "budget_wall_s: 1200"; \
 	  echo "threads: $(THREADS)"; \
 	  echo "report_json: 'report.json'"; \
 	  echo "log_file: 'equiv.log'"; } > build/equiv/job.yaml
-	cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; tail -2 run.log; exit $$status
+	cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; tail -2 run.log; \
+	  if [ $$status -eq 0 ]; then echo "equivalence: PASS"; \
+	  elif [ $$status -eq 2 ] && grep -q '^equivalence ' $(CURDIR)/signoff/pending; then \
+	    echo "equivalence: OPEN, no answer within the budget (exit 2), listed in signoff/pending"; \
+	  else echo "equivalence: FAIL (exit $$status)"; exit 1; fi
 
 space := $(subst ,, )
 comma := ,

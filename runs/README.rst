@@ -1,16 +1,57 @@
 Runs
 ====
 
-Each run that moves the design's figures has a record here. The outline is
-taken from the first synthesis of the full RTL and stays fixed from RTL freeze
-on.
+Each run that moves the design's figures has a row here, and each run that
+decided something has a record. The outline is taken from the first synthesis
+of the full RTL and stays fixed from RTL freeze on.
 
-=====  ================================  ==============================================================
-run    record                            result
-=====  ================================  ==============================================================
-001    `001-first-synthesis.rst`_        39,771 cells, 7,103 um² of cells, die 125.280 x 248.400 um
-002    `002-first-placement.rst`_        placed at 59% utilization, setup WNS +17.9 ps, TNS 0
-=====  ================================  ==============================================================
+Slack is the worst over both corners, on estimated wires up to placement and
+on extracted wires once the block is routed. Markers are those the router
+left, and area counts cells and memories over the core.
 
-.. _001-first-synthesis.rst: 001-first-synthesis.rst
-.. _002-first-placement.rst: 002-first-placement.rst
+=====  ==========  ==========  ==========  ========  ========  ========  =======  ================
+run    record      stage       setup WNS   TNS       hold WNS  overflow  markers  area
+=====  ==========  ==========  ==========  ========  ========  ========  =======  ================
+001    `001`_      synthesis   -82.6 ps    -3.1 ns   n/a       n/a       n/a      16,266 um²
+002    `002`_      placement   +17.9 ps    0         -7.4 ps   n/a       n/a      17,785 um² (59%)
+003    `003`_      routing     +23.8 ps    0         +3.3 ps   0         21       18,663 um² (62%)
+004    `004`_      final       +40.1 ps    0         +5.0 ps   0         1        18,148 um² (60%)
+005    `005`_      final       +40.3 ps    0         +2.2 ps   0         0        18,126 um² (60%)
+006    `005`_      final       +40.9 ps    0         +8.6 ps   0         0        18,167 um² (60%)
+007    `005`_      sign-off    +31.1 ps    0         +8.1 ps   0         0        18,172 um² (60%)
+008    `006`_      sign-off    +32.5 ps    0         +7.9 ps   0         0        18,206 um² (60%)
+009    `006`_      sign-off    +34.3 ps    0         +8.2 ps   0         0        18,176 um² (60%)
+012    `012`_      sign-off    +43.5 ps    0         +8.0 ps   0         0        18,217 um² (60%)
+=====  ==========  ==========  ==========  ========  ========  ========  =======  ================
+
+Run 001 gives synthesis's own timing with ideal clocks. Run 003 stitched the
+scan chains by placement, run 004 in clock order, run 005 set the weight RAMs
+apart, run 006 added the shift-mode ECO and the port buffers, and run 007 kept
+those buffers from later repairs. Run 008 took the RTL fix in the MAC array
+and the MLP, run 009 doubled the M5 supply straps, and run 012 took the last
+back-end RTL and is the first whole sign-off to pass.
+
+The pair's runs build ``pastelle_pair`` on the block's latest run. Edge slack
+is the worst over every path from ``u_west`` into ``u_east`` in the flat run,
+with 30 ps of skew either way, and the drop is sign-off's, for the chip grid.
+Run 011 took three bump points on each strap and run 014 the pair's own
+abstract with openings over the north pins.
+
+=====  ==========  ==========  ==========  ============  ============  =======
+run    record      block run   edge setup  edge hold FF  drop VSS      markers
+=====  ==========  ==========  ==========  ============  ============  =======
+010    `010`_      008         +434.8 ps   +60.3 ps      2.10%         0
+011    `011`_      009         +420.6 ps   +59.4 ps      1.44%         0
+014    `011`_      012         +427.4 ps   +53.2 ps      1.44%         0
+=====  ==========  ==========  ==========  ============  ============  =======
+
+.. _001: 001-first-synthesis.rst
+.. _002: 002-first-placement.rst
+.. _003: 003-clock-tree.rst
+.. _004: 004-first-route.rst
+.. _005: 005-first-signoff-timing.rst
+.. _006: 006-supply-drop.rst
+.. _012: 012-block-signoff.rst
+.. _013: 013-rtl-freeze.rst
+.. _010: 010-pair-layout.rst
+.. _011: 011-pair-flat-timing.rst

@@ -29,7 +29,8 @@ scan chains by placement, run 004 in clock order, run 005 set the weight RAMs
 apart, run 006 added the shift-mode ECO and the port buffers, and run 007 kept
 those buffers from later repairs. Run 008 took the RTL fix in the MAC array
 and the MLP, run 009 doubled the M5 supply straps, and run 012 took the last
-back-end RTL and is the first whole sign-off to pass.
+back-end RTL and is the first whole sign-off to pass. Record `013`_ declares
+the RTL freeze on that source.
 
 The pair's runs build ``pastelle_pair`` on the block's latest run. Edge slack
 is the worst over every path from ``u_west`` into ``u_east`` in the flat run,

@@ -44,3 +44,11 @@ are estimates; drop assumes 2 mW per SRAM; the DRC deck ran on 65 of 325
 windows; 1,072 of 44,462 points of the rtl check (ball-query products) rest
 on 20,000 random cycles rather than a proof; shift mode was not searched for
 crossings; and ``inst_id`` is taken as static on its stated reason.
+
+The one mutant that survives ties a clock gate's test enable low. It shows
+only in scan mode, which no functional bench enters, so the scan shift check
+on the routed netlist stands for it. The RTL's internal assertions are
+disabled only by the synchronized reset, so they fire when the RTL starts
+from a random state before reset has acted; the block's gate simulation runs
+netlists without them and passes, while the pair's, which simulates the
+block as RTL, fails on them (``signoff/pending``).

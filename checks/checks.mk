@@ -128,6 +128,7 @@ check-view-timing:
 # tree with its checks, equivalence, and sign-off's early checks.
 SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants
 EARLY_DEF ?= $(BUILD)/6_cts.def
+PAIR_SYNTH ?= $(PAIR_BUILD)/synth.v
 
 ci-signoff:
 	signoff run signoff/pastelle_sa.toml --only $(SIGNOFF_CI_CHECKS) -j $(THREADS) --out build/signoff-ci/pastelle_sa

@@ -118,7 +118,7 @@ runs/$(DESIGN)_place.png: $(BUILD)/5_place.odb flow/picture.tcl
 	$(call IMAGE_SHRINK,$(BUILD)/5_place.png,$@)
 
 outline: $(BUILD)/synth.v
-	STAGE_INPUT=$< $(PNR_RUN) flow/outline.tcl | grep -E '^(cells|[a-z_]+_um2?) '
+	STAGE_INPUT=$< $(PNR_RUN) flow/outline.tcl | grep -E '^(cells|utilization|[a-z_]+_um2?) '
 
 clean:
 	rm -rf $(BUILD)

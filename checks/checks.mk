@@ -34,7 +34,14 @@ check-targets: check-targets-floorplan $(basename $(TARGET_DEF)).odb
 	@if CHECK_DEF=$(CHECK_OUT)/moved_pin.def $(PNR_RUN) checks/targets.tcl > $(CHECK_OUT)/targets_bad.log 2>&1; then \
 	  echo "target check passed a moved east pin"; exit 1; fi
 	@grep -q 'does not match' $(CHECK_OUT)/targets_bad.log
-	@echo "target check: pass, and fails on a moved east pin"
+	@for outline in grid ratio; do \
+	  CHECK_DEF=$(TARGET_DEF) BAD_DEF=$(CHECK_OUT)/outline_$$outline.def BAD_OUTLINE=$$outline $(PNR_RUN) tests/cases/outline_off_grid.tcl > $(CHECK_OUT)/outline_$$outline.log 2>&1 || exit 1; \
+	  if CHECK_DEF=$(CHECK_OUT)/outline_$$outline.def $(PNR_RUN) checks/targets.tcl > $(CHECK_OUT)/targets_$$outline.log 2>&1; then \
+	    echo "target check passed a die off the $$outline rule"; exit 1; fi; \
+	done
+	@grep -q 'is not a multiple of 1.728 um' $(CHECK_OUT)/targets_grid.log
+	@grep -q 'not exactly 1:2' $(CHECK_OUT)/targets_ratio.log
+	@echo "target check: pass, and fails on a moved east pin, a die off the 1.728 um grid and a die not 1:2"
 
 # Checks on the routed layout and its views. They read the flow's outputs
 # and never rebuild them, so a missing file fails the check.

@@ -64,8 +64,29 @@ if {$floorplan_only} {
 set ratio [expr {double([$core dx]) / [$core dy]}]
 puts [format "core %.3f x %.3f um, width/height %.4f" [microns [$core dx]] [microns [$core dy]] $ratio]
 if {abs($ratio - 0.5) > 0.005} { fault [format "core width/height %.4f, not 0.5" $ratio] }
-set die_ratio [expr {double([$die dx]) / [$die dy]}]
-if {abs($die_ratio - 0.5) > 0.005} { fault [format "die width/height %.4f, not 0.5" $die_ratio] }
+if {2 * [$die dx] != [$die dy]} {
+  fault [format "die %.3f x %.3f um, not exactly 1:2" [microns [$die dx]] [microns [$die dy]]]
+}
+
+# Die width on the grid of the site and every vertical pitch up to M7, so
+# that every instance of a row sits on the same tracks
+proc gcd {a b} {
+  while {$b} { lassign [list $b [expr {$a % $b}]] a b }
+  return $a
+}
+set tech [ord::get_db_tech]
+set grid [[lindex [[ord::get_db_block] getRows] 0] getSite]
+set grid [$grid getWidth]
+foreach layer [$tech getLayers] {
+  if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > 7} continue
+  if {[$layer getDirection] ne "VERTICAL"} continue
+  set pitch [$layer getPitch]
+  set grid [expr {$grid / [gcd $grid $pitch] * $pitch}]
+}
+puts [format "die width %.3f um, grid %.3f um" [microns [$die dx]] [microns $grid]]
+if {[$die dx] % $grid != 0} {
+  fault [format "die width %.3f um is not a multiple of %.3f um" [microns [$die dx]] [microns $grid]]
+}
 
 # Memories: inside the core, pin edge facing into the core, keep-out clear
 set memories {}

@@ -6,10 +6,8 @@ source flow/constraints.tcl
 # Outline
 set core_x1 [expr {$core_margin + $core_width}]
 set core_y1 [expr {$core_margin + $core_height}]
-set die_x1 [expr {$core_x1 + $core_margin}]
-set die_y1 [expr {$core_y1 + $core_margin}]
 initialize_floorplan -site $site \
-  -die_area [list 0 0 $die_x1 $die_y1] \
+  -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin $core_x1 $core_y1]
 source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -100,3 +100,18 @@ foreach {layer_name port} $north_pins {
   $bpin setPlacementStatus FIRM
   incr index
 }
+
+# Landing room above the north pins
+# A wire from the chip drops onto each north pin from the layer above. The
+# block keeps that layer free over the pin and up to the edge, so that no wire
+# or via of its own stands there, where the abstract cannot show it.
+set landing_reach 0.2
+foreach {layer_name port} $north_pins {
+  set layer [$tech findLayer $layer_name]
+  set above [$tech findRoutingLayer [expr {[$layer getRoutingLevel] + 1}]]
+  set box [lindex [[lindex [[$block findBTerm $port] getBPins] 0] getBoxes] 0]
+  set x0 [expr {[$box xMin] - [ord::microns_to_dbu $landing_reach]}]
+  set x1 [expr {[$box xMax] + [ord::microns_to_dbu $landing_reach]}]
+  set y0 [expr {[$box yMin] - 3 * [$above getSpacing]}]
+  odb::dbObstruction_create $block $above $x0 $y0 $x1 [$die yMax]
+}

@@ -3,13 +3,19 @@
 source [file join [file dirname [info script]] platform.tcl]
 
 # Floorplan
-# The core is sized at 54% utilization with a width of half its height, on a
-# grid of 8 sites by 8 rows so that rows, M4 tracks and macro pins line up.
+# The die is exactly half as wide as it is tall, and its width is a multiple
+# of 1.728 um, the least common multiple of the site width and the M1, M3, M5
+# and M7 pitches, so that instances placed side by side all sit on the
+# vertical tracks. The core is a whole number of 8-row groups inside it, at
+# 54% starting utilization; the spare height goes to the north margin.
 set start_utilization 0.54
+set die_grid 1.728
+set die_width 124.416
+set die_height 248.832
 set core_grid_x 0.432
 set core_grid_y 2.16
 set core_margin 1.08
-set core_width 123.120
+set core_width 122.256
 set core_height 246.240
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_L

@@ -44,3 +44,31 @@ starting utilization of 53.8%, which the target check holds within a point of
 synthesis, and 32 comes nearest the planned 50,000 placed cells (48,856). 16
 columns would halve the MAC array, which was not synthesized on its own, and
 double the cycles per centroid.
+
+Changes after freeze
+--------------------
+
+**Outline.** The pair's DRC in run 014 showed markers at the clock pins of
+``u_east``, whose M7 tracks lay 32 nm off the pair's: 125.28 um is not a
+multiple of the M7 pitch (64 nm), so every second instance of a row sat off
+the vertical tracks. The die width is now a multiple of 1.728 um, the least
+common multiple of the site width (54 nm) and the M1, M3, M5 and M7 pitches
+(36, 48 and 64 nm), and the height is exactly twice the width:
+
+    sqrt(30,122 / 2) + 2 x 1.08 = 124.88 um, taken down to 72 x 1.728 = 124.416 um
+
+which gives a die of 124.416 x 248.832 um (30,959 um², inside the
+specification's 31,120 um² goal) around a core of 122.256 x 246.240 um (114
+groups of 8 rows, 1.08 um margins on three sides and 1.512 um at the north
+edge). The 7,148 um² of cells and 9,163 um² of memories fill 54.2% of the new
+core at the start. The target check holds the width to the 1.728 um grid and
+the ratio to exactly 1:2, and fails on a die of 125.28 um and on one a row
+group short (``make check-targets``).
+
+**Assertions.** The units' assertions were disabled only while the
+synchronized reset was low. In the pair's gate simulation (run 014) the
+block's RTL starts from random state, the synchronized reset can start high,
+and the assertions fired before the reset reached the logic. Each unit now
+holds its assertions off until its synchronized reset has been seen low at a
+clock edge; after that every assertion is active as before. The change is
+simulation-only (it stands outside synthesis), so the netlists are unchanged.

@@ -31,14 +31,15 @@ foreach bterm [$block getBTerms] {
       set net [[$bterm getNet] getName]
       lappend windows [list $net [$layer getName] $x0 [expr {$y0 - [ord::dbu_to_microns [$layer getSpacing]]}] \
         $x1 [ord::dbu_to_microns [$box yMax]]]
-      lappend windows [list $net [$above getName] $x0 [expr {$y0 - 3 * [ord::dbu_to_microns [$above getSpacing]]}] \
+      lappend windows [list "" [$above getName] $x0 [expr {$y0 - 3 * [ord::dbu_to_microns [$above getSpacing]]}] \
         $x1 $height]
     }
   }
 }
 
-# No other net's metal or via may lie in a window. A via counts on both of
-# its layers, by its whole outline.
+# No other net's metal or via may lie in a window, and on the layer above a
+# pin not even the pin's own, since the chip's wire lands there. A via counts
+# on both of its layers, by its whole outline.
 proc in_window {window layers box} {
   lassign $window owner layer x0 y0 x1 y1
   if {$layer ni $layers} { return 0 }
@@ -60,7 +61,7 @@ foreach net [$block getNets] {
     }
     foreach window $windows {
       if {[$net getName] ne [lindex $window 0] && [in_window $window $layers $shape]} {
-        error "[$net getName] lies in the opening for [lindex $window 0] on [lindex $window 1]"
+        error "[$net getName] lies in an opening over a north pin on [lindex $window 1]"
       }
     }
   }
@@ -76,7 +77,7 @@ foreach net [$block getNets] {
       }
       foreach window $windows {
         if {[in_window $window $layers $box]} {
-          error "supply wire of [$net getName] lies in the opening for [lindex $window 0] on [lindex $window 1]"
+          error "supply wire of [$net getName] lies in an opening over a north pin on [lindex $window 1]"
         }
       }
     }

@@ -50,8 +50,8 @@ set m9_offset 1.0
 # block, so each rail's bumps lie 44 um apart on the diagonal. The pads are
 # 16 um across. The block's outline is repeated here for a run without a
 # database.
-set block_width 125.28
-set block_height 248.4
+set block_width 124.416
+set block_height 248.832
 set bump_pitch_x [expr {$block_width / 4}]
 set bump_pitch_y [expr {$block_height / 8}]
 set bump_pad 16.0

@@ -125,4 +125,5 @@ clean:
 
 include tools/equiv.mk
 include flow/pair/pair.mk
+include flow/handoff.mk
 include checks/checks.mk

@@ -1,0 +1,64 @@
+# Hand-off views of the block in one folder, with a manifest
+
+HANDOFF := build/handoff
+HANDOFF_NAMES := $(DESIGN).gds $(DESIGN).v $(DESIGN).lef \
+  $(foreach corner,ss tt ff,$(DESIGN)_$(corner).lib $(DESIGN)_$(corner).spef) \
+  sdc/func.sdc sdc/shift.sdc sdc/common.sdc
+HANDOFF_FILES := $(addprefix $(HANDOFF)/,$(HANDOFF_NAMES))
+
+.PHONY: handoff
+
+handoff: $(HANDOFF)/manifest.txt
+
+define collect
+	@test -s $(1) || { echo "handoff: $(1) is missing"; exit 1; }
+	@mkdir -p $(@D)
+	cp $(1) $@
+endef
+
+# Layout, netlist and abstract
+$(HANDOFF)/$(DESIGN).gds: $(BUILD)/final.gds
+	$(call collect,$<)
+
+$(HANDOFF)/$(DESIGN).v: $(BUILD)/8_final.odb
+	$(call collect,$(BUILD)/final.v)
+
+# The abstract's stamp reads 8_final.odb without depending on it, so the LEF
+# is listed after the GDS and netlist, and a serial make has finished the
+# block before the stamp is taken.
+$(HANDOFF)/$(DESIGN).lef: $(PAIR_BLOCK_LEF)
+	$(call collect,$<)
+
+# Timing views, each with the parasitics it was written from
+$(HANDOFF)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.lib
+	$(call collect,$<)
+
+$(HANDOFF)/$(DESIGN)_%.spef: $(VIEWS)/$(DESIGN)_%.lib
+	$(call collect,$(VIEWS)/$(DESIGN)_$*.spef)
+
+# Constraints by mode, with the shared file as the views read it
+$(HANDOFF)/sdc/func.sdc $(HANDOFF)/sdc/common.sdc: $(HANDOFF)/sdc/%: $(VIEWS)/sdc/func.sdc
+	$(call collect,$(VIEWS)/sdc/$*)
+
+$(HANDOFF)/sdc/shift.sdc: constraints/shift.sdc
+	$(call collect,$<)
+
+# Manifest
+# Its stamp changes with the files' content, the run and the commit, so an
+# unchanged hand-off keeps its manifest. A tree that git cannot read counts
+# as modified.
+HANDOFF_COMMIT = $(shell git rev-parse HEAD 2>/dev/null)
+HANDOFF_TREE = $(if $(shell git status --porcelain 2>&1),modified,clean)
+
+$(BUILD)/stamps/handoff: $(HANDOFF_FILES) force
+	$(call stamp,$(HANDOFF_FILES),$(RUN) $(HANDOFF_COMMIT) $(HANDOFF_TREE))
+
+$(HANDOFF)/manifest.txt: $(BUILD)/stamps/handoff
+	@test -n "$(RUN)" || { echo "handoff: no manifest without the run that made it (make handoff RUN=016)"; exit 1; }
+	@test -n "$(HANDOFF_COMMIT)" || { echo "handoff: no git commit found"; exit 1; }
+	@{ echo "design $(DESIGN)"; echo "run $(RUN)"; echo "commit $(HANDOFF_COMMIT) $(HANDOFF_TREE)"; echo; \
+	  echo "file bytes sha256"; \
+	  for name in $(HANDOFF_NAMES); do \
+	    echo "$$name $$(stat -c %s $(HANDOFF)/$$name) $$(sha256sum < $(HANDOFF)/$$name | cut -d' ' -f1)"; \
+	  done; } > $@
+	@cat $@

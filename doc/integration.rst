@@ -183,6 +183,23 @@ alone therefore counts a port delay from the block's clock pin, about 250 ps
 before the port registers at SS, while the block's own budgets count from
 the registers' mean arrival. Flat timing has no such gap.
 
+``make handoff RUN=016`` collects what the chip takes into ``build/handoff/``:
+the GDS, the LEF with pin access, the netlist without fill, decap and tap
+cells, the Liberty view and SPEF of each corner, and the SDC of both modes.
+Each corner's SPEF is the one its Liberty view was written from
+(``views/pastelle_sa_ss.spef`` and so on). The ``sdc`` folder holds
+``func.sdc`` and ``shift.sdc`` with the ``common.sdc`` that both source,
+without ``set_driving_cell``, as the views read it. Both mode files also
+source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which the folder does
+not contain. ``manifest.txt`` gives every file's size and sha256, the commit
+and whether its tree was clean, and the run named by ``RUN``. Without ``RUN`` the target fails and writes no manifest.
+
+Only what is out of date is rebuilt. The layout stages go by the content of
+their inputs, but the GDS and the views go by file times, so in a fresh
+checkout beside an older build they are written once more. Note that the GDS
+records the time it was written, so a rebuilt GDS gets a new sha256 even where
+its layout is the same.
+
 Flat timing
 -----------
 

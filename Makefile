@@ -83,7 +83,10 @@ GDS_CELLS = $(shell STAGE_LIST=cell_gds $(LIST_SETTING))
 GDS_LEFS = $(shell STAGE_LIST=lefs $(LIST_SETTING))
 LIST_SETTING = tclsh flow/list.tcl
 
-$(BUILD)/final.gds: $(BUILD)/8_final.odb scripts/gds_merge.py
+$(BUILD)/stamps/gds: $(BUILD)/8_final.odb force
+	$(call stamp,$(BUILD)/8_final.odb scripts/gds_merge.py flow/list.tcl $(PLATFORM),$(GDS_CELLS))
+
+$(BUILD)/final.gds: $(BUILD)/stamps/gds
 	klayout -zz -r scripts/gds_merge.py -rd design=$(BUILD)/final.def -rd top=$(DESIGN) \
 	  -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd lefs="$(GDS_LEFS)" \
 	  -rd cells="$(GDS_CELLS)" -rd allow_empty='fake.*' -rd out=$@ > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
@@ -103,8 +106,14 @@ $(VIEWS)/sdc/func.sdc: constraints/func.sdc constraints/common.sdc
 	cp constraints/func.sdc $@
 	grep -v '^set_driving_cell' constraints/common.sdc > $(@D)/common.sdc
 
-$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/8_final.odb $(VIEWS)/sdc/func.sdc flow/views.tcl $(LIBRARY) tools/tools.mk
-	STAGE_INPUT=$< STAGE_OUTPUT=$@ STAGE_SDC=$(VIEWS)/sdc/func.sdc STAGE_CORNERS=$(call view_corner,$*) \
+$(BUILD)/stamps/views_%: $(BUILD)/8_final.odb force
+	$(call stamp,$(BUILD)/8_final.odb constraints/func.sdc constraints/common.sdc flow/views.tcl $(LIBRARY) tools/tools.mk,$(PNR_VERSION) $*)
+
+# Kept after the run, since make would drop a stamp that only a pattern names
+.SECONDARY: $(foreach corner,ss tt ff,$(BUILD)/stamps/views_$(corner))
+
+$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/stamps/views_% | $(VIEWS)/sdc/func.sdc
+	STAGE_INPUT=$(BUILD)/8_final.odb STAGE_OUTPUT=$@ STAGE_SDC=$(VIEWS)/sdc/func.sdc STAGE_CORNERS=$(call view_corner,$*) \
 	  $(if $(filter ss,$*),VIEW_LEF=$(VIEWS)/$(DESIGN).lef) \
 	  $(PNR_RUN) flow/views.tcl > $(LOGS)/9_views_$*.log 2>&1 || { tail -20 $(LOGS)/9_views_$*.log; exit 1; }
 	$(call unmatched,$(LOGS)/9_views_$*.log,$(PNR_UNMATCHED))

@@ -27,10 +27,13 @@ read_sdc constraints/pair_func.sdc
 source constraints/common.sdc
 set_propagated_clock [all_clocks]
 
-# Parasitics of the pair's own nets and of each instance
+# Parasitics of the pair's own nets, and of each instance from the block's
+# hand-off SPEF of each corner
 read_spef $::env(FLAT_PAIR_SPEF)
-foreach inst {u_west u_east} {
-  read_spef -path $inst $::env(FLAT_BLOCK_SPEF)
+foreach {corner tag} {slow SS fast FF} {
+  foreach inst {u_west u_east} {
+    read_spef -corner $corner -path $inst $::env(FLAT_BLOCK_SPEF_$tag)
+  }
 }
 
 report_parasitic_annotation

@@ -85,9 +85,10 @@ runs/$(PAIR)_final.png: $(PAIR_BUILD)/4_final.odb flow/picture.tcl
 # the instances. The bad run moves u_east's clocks by 120 ps, beyond the hold
 # slack that the edge has as built, and must fail.
 FLAT_OUT := $(PAIR_BUILD)/flat
-FLAT_BLOCK_FILES := $(BLOCK_BUILD)/final.v $(BLOCK_BUILD)/8_final.spef
+FLAT_BLOCK_FILES := $(BLOCK_BUILD)/final.v $(BLOCK_VIEWS)/pastelle_sa_ss.spef $(BLOCK_VIEWS)/pastelle_sa_ff.spef
 FLAT_RUN = $(PAIR_ENV) FLAT_OUT=$(FLAT_OUT) FLAT_PAIR_NETLIST=$(PAIR_BUILD)/final.v FLAT_PAIR_SPEF=$(PAIR_BUILD)/4_final.spef \
-  FLAT_BLOCK_NETLIST=$(BLOCK_BUILD)/final.v FLAT_BLOCK_SPEF=$(BLOCK_BUILD)/8_final.spef $(PNR_RUN) checks/flat_timing.tcl
+  FLAT_BLOCK_NETLIST=$(BLOCK_BUILD)/final.v FLAT_BLOCK_SPEF_SS=$(BLOCK_VIEWS)/pastelle_sa_ss.spef \
+  FLAT_BLOCK_SPEF_FF=$(BLOCK_VIEWS)/pastelle_sa_ff.spef $(PNR_RUN) checks/flat_timing.tcl
 
 flat-timing: $(PAIR_BUILD)/4_final.odb
 	@mkdir -p $(FLAT_OUT)

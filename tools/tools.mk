@@ -39,6 +39,9 @@ IMAGE_SHRINK = magick $(1) -resize 600x -colors 16 $(2)
 # Four-state simulation for the project checks
 SIM_RUN = $(SIM_TOOL) sim
 
+# Two-state random start of one module's state, for seed $(1)
+SIM_RANDOM_START = --two-state=random:$(1) --two-state-module $(2)
+
 # Cell models for netlist simulation, from the functions in the kit's Liberty
 CELL_MODELS = yosys -q -p 'read_liberty -ignore_miss_func $(1); write_verilog -noattr $(2)'
 

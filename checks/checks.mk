@@ -5,8 +5,9 @@ CHECK_OUT := build/checks
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/pastelle_sa.json"))["files"]))')
 MODEL_FILES := models/fakeram_256x128.v models/fakeram7_64x256.v models/fakeregfile_128x64.v models/icg_cell_model.v
 
-.PHONY: check-reset-x check-targets check-targets-floorplan ci ci-signoff ci-early signoff signoff-block signoff-pair signoff-checks \
-  check-scan-shift check-scan-shift-bad check-vt-share check-clock-figures check-view-timing check-layout
+.PHONY: check-reset-x check-assertions check-targets check-targets-floorplan ci ci-signoff ci-early signoff signoff-block signoff-pair signoff-checks \
+  check-scan-shift check-scan-shift-bad check-vt-share check-clock-figures check-view-timing check-layout \
+  ci-mutants ci-lane-mutants ci-lane-signoff ci-lane-flow
 
 # Four-state reset check, and the same run with an unknown chain input, which must fail
 check-reset-x:
@@ -18,6 +19,20 @@ check-reset-x:
 	  echo "reset check passed an unknown chain input"; exit 1; fi
 	@grep -q 'RESET X CHECK FAIL' $(CHECK_OUT)/reset_x_bad.log
 	@echo "reset check: pass, and fails on an unknown chain input"
+
+# The units' assertions: silent after a legal start from random state, and
+# firing on a second start to the fill unit while it collects
+ASSERTION_FILES := rtl/pastelle_pkg.sv models/icg_cell_model.v rtl/pastelle_clock_gate.sv rtl/pastelle_fill.sv tests/cases/assertion_fires_tb.sv
+
+check-assertions:
+	@mkdir -p $(CHECK_OUT)
+	printf '%s\n' $(ASSERTION_FILES) > $(CHECK_OUT)/assertions.f
+	$(SIM_RUN) -f $(CHECK_OUT)/assertions.f --top assertion_fires_tb +legal $(call SIM_RANDOM_START,3,pastelle_fill) > $(CHECK_OUT)/assertions.log 2>&1 || { cat $(CHECK_OUT)/assertions.log; exit 1; }
+	@grep -q 'ASSERTION BENCH DONE' $(CHECK_OUT)/assertions.log
+	@if $(SIM_RUN) -f $(CHECK_OUT)/assertions.f --top assertion_fires_tb > $(CHECK_OUT)/assertions_bad.log 2>&1; then \
+	  echo "assertion check passed a second start to the fill unit"; exit 1; fi
+	@grep -q 'pastelle_fill.sv:[0-9]*: .*assertion failed' $(CHECK_OUT)/assertions_bad.log
+	@echo "assertions: silent after a legal start from random state, and fire on a second start to the fill unit"
 
 # Floorplan and scan targets on the layout, and on a copy with one east pin moved
 TARGET_DEF ?= $(BUILD)/6_cts.def
@@ -132,21 +147,52 @@ check-view-timing:
 	@echo "view timing check: fails on an SS view with the setup of bc_in_data[5] raised by 25 ps"
 
 # CI: sign-off's source checks at both levels, the flow through the clock
-# tree with its checks, equivalence, and sign-off's early checks.
-SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants
+# tree with its checks, equivalence, and sign-off's early checks. Three lanes
+# run side by side on their own cores: the block's mutants, the other source
+# checks, and the flow with the checks on its results. Each step prints its
+# time. The pair's mutants run in make signoff, with its whole sign-off.
+CI_CPUS := $(shell nproc)
+CI_LANE_CPUS = $(shell python3 -c 'n = $(CI_CPUS); a = n * $(1) // 15; b = max(a, n * $(2) // 15 - 1); print(f"{a}-{b}")')
+CI_LANE_THREADS = $(shell python3 -c 'n = $(CI_CPUS); print(max(1, n * $(2) // 15 - n * $(1) // 15))')
 EARLY_DEF ?= $(BUILD)/6_cts.def
 PAIR_SYNTH ?= $(PAIR_BUILD)/synth.v
+CI_OUT := build/signoff-ci
+
+ci-mutants:
+	$(PIN) signoff run signoff/pastelle_sa.toml --only mutants -j $(THREADS) --out $(CI_OUT)/pastelle_sa.mutants
 
 ci-signoff:
-	signoff run signoff/pastelle_sa.toml --only $(SIGNOFF_CI_CHECKS) -j $(THREADS) --out build/signoff-ci/pastelle_sa
-	signoff run signoff/pastelle_pair.toml --only $(SIGNOFF_CI_CHECKS) -j $(THREADS) --out build/signoff-ci/pastelle_pair
+	$(PIN) signoff run signoff/pastelle_sa.toml --only lock,design,bench,coverage -j $(THREADS) --out $(CI_OUT)/pastelle_sa
+	$(PIN) signoff run signoff/pastelle_pair.toml --only lock,design,bench,coverage -j $(THREADS) --out $(CI_OUT)/pastelle_pair
 
 ci-early: $(basename $(EARLY_DEF)).odb views pair-abstract pair-synth
-	signoff run signoff/pastelle_sa.toml --early $(EARLY_DEF) -j $(THREADS) --out build/signoff-ci/pastelle_sa.early
-	signoff run signoff/pastelle_pair.toml --early $(PAIR_SYNTH) -j $(THREADS) --out build/signoff-ci/pastelle_pair.early
+	$(PIN) signoff run signoff/pastelle_sa.toml --early $(EARLY_DEF) -j $(THREADS) --out $(CI_OUT)/pastelle_sa.early
+	$(PIN) signoff run signoff/pastelle_pair.toml --early $(PAIR_SYNTH) -j $(THREADS) --out $(CI_OUT)/pastelle_pair.early
 
-ci: ci-signoff check-reset-x ci-flow check-targets equiv ci-early
-	@echo "CI: every step passed"
+# One lane: its steps in order, each timed, stopping at the first failure
+ci_lane = @for step in $(1); do \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory $$step CPUS=$(2) THREADS=$(3) > build/ci-$$step.log 2>&1; status=$$?; \
+	  cat build/ci-$$step.log; \
+	  echo "CI step $$step: $$(( $$(date +%s) - start )) s, $$( [ $$status -eq 0 ] && echo pass || echo FAIL)"; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+
+ci-lane-mutants:
+	$(call ci_lane,ci-mutants,$(call CI_LANE_CPUS,0,6),$(call CI_LANE_THREADS,0,6))
+
+ci-lane-signoff:
+	$(call ci_lane,ci-signoff,$(call CI_LANE_CPUS,6,9),$(call CI_LANE_THREADS,6,9))
+
+ci-lane-flow:
+	$(call ci_lane,ci-flow check-targets check-reset-x check-assertions equiv ci-early,$(call CI_LANE_CPUS,9,15),$(call CI_LANE_THREADS,9,15))
+
+ci:
+	@mkdir -p build
+	@start=$$(date +%s); \
+	  $(MAKE) --no-print-directory -k -j3 ci-lane-mutants ci-lane-signoff ci-lane-flow; status=$$?; \
+	  echo "CI total: $$(( $$(date +%s) - start )) s"; \
+	  [ $$status -eq 0 ] && echo "CI: every step passed" || { echo "CI: FAIL"; exit 1; }
 
 # Sign-off: every level rebuilt to GDS and views, the sign-off command at each
 # level, one at a time, and the project's own checks. Every part runs, and the
@@ -158,7 +204,7 @@ signoff-pair: pair signoff-block
 	signoff run signoff/pastelle_pair.toml -j $(THREADS)
 
 signoff-checks: final views pair
-	$(MAKE) -k check-reset-x check-targets check-layout flat-timing flat-timing-bad
+	$(MAKE) -k check-reset-x check-assertions check-targets check-layout flat-timing flat-timing-bad
 
 signoff:
 	$(MAKE) -k signoff-block signoff-pair signoff-checks

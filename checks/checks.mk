@@ -196,15 +196,22 @@ ci:
 
 # Sign-off: every level rebuilt to GDS and views, the sign-off command at each
 # level, one at a time, and the project's own checks. Every part runs, and the
-# target fails if any part failed.
-signoff-block: final views
-	signoff run signoff/pastelle_sa.toml -j $(THREADS)
+# target fails if any part failed. Each passing level's figures go into
+# runs/signoff.csv, to be committed (SIGNOFF_RECORD= leaves the file alone).
+SIGNOFF_RECORD ?= --record
 
-signoff-pair: pair signoff-block
-	signoff run signoff/pastelle_pair.toml -j $(THREADS)
+signoff-block: final views
+	$(PIN) signoff run signoff/pastelle_sa.toml $(SIGNOFF_RECORD) -j $(THREADS)
+
+signoff-pair: pair
+	$(PIN) signoff run signoff/pastelle_pair.toml $(SIGNOFF_RECORD) -j $(THREADS)
 
 signoff-checks: final views pair
 	$(MAKE) -k check-reset-x check-assertions check-targets check-layout flat-timing flat-timing-bad
 
 signoff:
-	$(MAKE) -k signoff-block signoff-pair signoff-checks
+	@status=0; \
+	  for part in signoff-block signoff-pair signoff-checks; do \
+	    $(MAKE) --no-print-directory $$part || { echo "make signoff: $$part FAILED"; status=1; }; \
+	  done; \
+	  exit $$status

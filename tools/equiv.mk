@@ -7,6 +7,8 @@ EQUIV_STAGE ?= 6_cts
 EQUIV_DIR = $(realpath build)/equiv
 EQUIV_LIBS = $(shell STAGE_LIST=slow_libs tclsh flow/list.tcl) $(shell STAGE_LIST=macro_libs tclsh flow/list.tcl)
 EQUIV_BOXES = fakeram_256x128 fakeram7_64x256 fakeregfile_128x64
+EQUIV_RTL_BUDGET ?= 600
+EQUIV_LAYOUT_BUDGET ?= 300
 EQUIV_LIB_LIST = [$(subst $(space),$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]
 
 # Reads past the end of an array hold x in the reference (SV-276), and the
@@ -30,7 +32,7 @@ reset_cycles: 8
 unset_registers: chosen_after_reset
 constants: {scan_en: 0, test_mode: 0}
 hints: ['$(realpath $(BUILD))/synth_hints']
-budget_wall_s: 600
+budget_wall_s: $(EQUIV_RTL_BUDGET)
 threads: $(THREADS)
 report_json: 'report.json'
 log_file: 'equiv.log'
@@ -44,7 +46,7 @@ liberty_files: $(EQUIV_LIB_LIST)
 clock: ['clk', 'ring_clk']
 control_rule: off
 constants: {scan_en: 0, test_mode: 0}
-budget_wall_s: 300
+budget_wall_s: $(EQUIV_LAYOUT_BUDGET)
 threads: $(THREADS)
 report_json: 'report.json'
 log_file: 'equiv.log'

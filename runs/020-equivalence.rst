@@ -102,7 +102,11 @@ We tried four more gates against the RTL. Two more were found in about 200 s
 on one thread each (wrong write enables at the coordinate RAM and at weight
 RAM 2). Two ended without an answer, one after its 300 s budget and one after
 1,200 s. An answer of that kind fails ``make equiv`` now that the step is no
-longer listed as open, but only once the budget of 600 s has run out.
+longer listed as open, but only once the budget of 600 s has run out. With
+the budget cut to 5 s (``make equiv-rtl EQUIV_RTL_BUDGET=5``) the RTL proof
+ends that way, and the job fails::
+
+    equivalence, rtl: FAIL (exit 2)
 
 Results
 -------
@@ -119,9 +123,10 @@ peak memory of the RTL proof        3.7 GB                1.8 GB
 equivalence step in CI, 4 threads   about 21 min          2 min 14 s
 ==================================  ====================  =====================
 
-The 2 min 14 s of the step hold both proofs, the two known-bad runs (1 min 49
-s of it) and the reference and netlist writing. ``equivalence`` is off
-``signoff/pending``.
+The 2 min 14 s of the step hold both proofs, the two known-bad runs
+(1 min 49 s of it) and the reference and netlist writing. A second run of
+``make equiv`` took 2 min 17 s, with 16 s for the RTL proof.
+``equivalence`` is off ``signoff/pending``.
 
 Unchecked
 ---------

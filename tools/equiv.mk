@@ -13,7 +13,8 @@ EQUIV_LIB_LIST = [$(subst $(space),$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)
 
 # Reads past the end of an array hold x in the reference (SV-276), and the
 # netlist may put any value there, so x is a don't-care. With a free x no
-# relation between the registers was found within 1,200 s (runs/020).
+# relation between the registers was found within 1,200 s
+# (runs/020-equivalence.rst).
 define equiv_rtl_job
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -54,7 +55,7 @@ endef
 
 export equiv_rtl_job equiv_layout_job
 
-# Run one job in build/equiv/NAME; exit 0 passes, and exit 2 (no answer) is
+# Run one job in build/equiv/NAME. Exit 0 passes, and exit 2 (no answer) is
 # reported open only while signoff/pending lists the step.
 equiv_run = cd $(EQUIV_DIR)/$(1) && $(PIN) $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; tail -1 run.log | cut -c1-300; \
   if [ $$status -eq 0 ]; then echo "equivalence, $(1): PASS"; \
@@ -62,7 +63,7 @@ equiv_run = cd $(EQUIV_DIR)/$(1) && $(PIN) $(EQUIV_TOOL) --config job.yaml > run
     echo "equivalence, $(1): OPEN, no answer within the budget (exit 2), listed in signoff/pending"; \
   else echo "equivalence, $(1): FAIL (exit $$status)"; exit 1; fi
 
-# A known-bad netlist must be found different (exit 1); no answer fails too.
+# A known-bad netlist must be found different (exit 1), and no answer fails.
 equiv_run_bad = cd $(EQUIV_DIR)/$(1) && $(PIN) $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; tail -1 run.log | cut -c1-300; \
   if [ $$status -eq 1 ]; then echo "equivalence, $(1): FAIL as it must, on $(2)"; \
   else echo "equivalence, $(1): exit $$status on $(2), where a difference was due"; exit 1; fi
@@ -93,8 +94,10 @@ equiv-layout: equiv-inputs
 
 # One AND2 of each netlist turned into an OR2. The gate decodes weight rows in
 # the broadcast unit, and the RTL proof finds the write enable of a weight RAM
-# wrong 26 clocks after reset. Some other gates gave no answer within the
-# budget (runs/020), which fails the known-bad run too.
+# wrong after a run of 26 clocks. Some other gates gave no answer within the
+# budget (runs/020-equivalence.rst), which fails the known-bad run too.
+# The name holds for the frozen RTL. After a new synthesis the script stops
+# if the gate is gone, and another one must be picked and tried.
 EQUIV_BAD_GATE ?= _45733_
 
 equiv-bad: equiv-inputs

@@ -22,6 +22,7 @@ run    record      stage       setup WNS   TNS       hold WNS  overflow  markers
 008    `006`_      sign-off    +32.5 ps    0         +7.9 ps   0         0        18,206 um² (60%)
 009    `006`_      sign-off    +34.3 ps    0         +8.2 ps   0         0        18,176 um² (60%)
 012    `012`_      sign-off    +43.5 ps    0         +8.0 ps   0         0        18,217 um² (60%)
+015    `015`_      sign-off    +43.0 ps    0         +8.3 ps   0         0        18,104 um² (60%)
 =====  ==========  ==========  ==========  ========  ========  ========  =======  ================
 
 Run 001 gives synthesis's own timing with ideal clocks. Run 003 stitched the
@@ -30,13 +31,17 @@ apart, run 006 added the shift-mode ECO and the port buffers, and run 007 kept
 those buffers from later repairs. Run 008 took the RTL fix in the MAC array
 and the MLP, run 009 doubled the M5 supply straps, and run 012 took the last
 back-end RTL and is the first whole sign-off to pass. Record `013`_ declares
-the RTL freeze on that source.
+the RTL freeze on that source. Run 015 rebuilt the block on the outline of
+record 013's changes after freeze, whose width lies on the 1.728 um track
+grid, and signs off. Record `020`_ gives the three attempts that made the
+equivalence job of CI conclusive.
 
 The pair's runs build ``pastelle_pair`` on the block's latest run. Edge slack
 is the worst over every path from ``u_west`` into ``u_east`` in the flat run,
 with 30 ps of skew either way, and the drop is sign-off's, for the chip grid.
 Run 011 took three bump points on each strap and run 014 the pair's own
-abstract with openings over the north pins.
+abstract with openings over the north pins. Run 016 is the pair on run 015's
+block, with no DRC marker.
 
 =====  ==========  ==========  ==========  ============  ============  =======
 run    record      block run   edge setup  edge hold FF  drop VSS      markers
@@ -44,6 +49,7 @@ run    record      block run   edge setup  edge hold FF  drop VSS      markers
 010    `010`_      008         +434.8 ps   +60.3 ps      2.10%         0
 011    `011`_      009         +420.6 ps   +59.4 ps      1.44%         0
 014    `011`_      012         +427.4 ps   +53.2 ps      1.44%         0
+016    `016`_      015         +409.5 ps   +54.4 ps      1.37%         0
 =====  ==========  ==========  ==========  ============  ============  =======
 
 .. _001: 001-first-synthesis.rst
@@ -54,5 +60,8 @@ run    record      block run   edge setup  edge hold FF  drop VSS      markers
 .. _006: 006-supply-drop.rst
 .. _012: 012-block-signoff.rst
 .. _013: 013-rtl-freeze.rst
+.. _015: 015-outline-on-track-grid.rst
+.. _016: 016-pair-on-track-grid.rst
+.. _020: 020-equivalence.rst
 .. _010: 010-pair-layout.rst
 .. _011: 011-pair-flat-timing.rst

@@ -1,20 +1,21 @@
 Pastelle-SA design review
 =========================
 
-Before any design work the plan was reviewed by reviewers who had no part in
-it and were given only the requirements and the plan. Each worked concrete
-cases through it for one kind of failure (ordinary operation, limits and mode
-changes, and the budgets) and reported only faults that a failing case could
-show. Findings raised more than once were merged, and the plan was fixed as
-below. Rows R1 to R9 come from that review. Rows C1 to C3 come from a second
-review of the resets and port budgets of *Pastelle-SA specification*, and any
-later change to the architecture gets rows in the same way.
+Before any design work the plan was reviewed against the requirements
+alone. Concrete cases were worked through it for one kind of failure at a
+time (ordinary operation, limits and mode changes, and the budgets), and only
+faults that a failing case could show were kept. Findings raised more than
+once were merged, and the plan was fixed as below. Rows R1 to R9 come from
+that review. Rows C1 to C3 come from a second review of the resets and port
+budgets of *Pastelle-SA specification*, and any later change to the
+architecture gets rows in the same way.
 
 Each row names the test or run that must show the fix. The budgets that held
-under review were the outline of about 126 x 252 um at 54%, the 212 pins on
-each abutting edge, the 500 ps chain budgets, the SRAM read path, the
-fill-counter loop and a cell count near 50,000. Clock insertion from the north
-edge and the split of the IR drop are close to their limits and are watched.
+under review were the outline of about 126 x 252 um at 54% (the released die
+is 124.416 x 248.832 um, run 015), the 212 pins on each abutting edge, the
+500 ps chain budgets, the SRAM read path, the fill-counter loop and a cell
+count near 50,000. Clock insertion from the north edge and the split of the
+IR drop are close to their limits and are watched.
 
 .. list-table::
    :header-rows: 1

@@ -1,10 +1,11 @@
 Pastelle-SA interface
 =====================
 
-This is what the block shows at its pins: ports, the beat formats of both
-chains, the configuration ring and its registers, the result packet, resets,
-and the outcome wherever two requests meet on one address or resource. The
-testbench checks the block against this page and the reference model alone.
+An instance of Pastelle-SA sits in a row of abutted instances. It forwards
+the broadcast chain, the result chain and the configuration ring to its east
+neighbour, acts on what is addressed to it, and inserts its own results into
+empty cycles of the result chain. The testbench checks the block against this
+page and the reference model alone.
 
 Cycle numbers count rising clk edges. "Sampled at edge E" means the value that
 a register captures at E.
@@ -74,7 +75,7 @@ Tile select (type 1)
 ==========  =====================================================================
 bits        field
 ==========  =====================================================================
-15:0        instance mask: instance ``inst_id`` is selected when bit ``inst_id`` is 1
+15:0        instance mask, which selects instance ``inst_id`` when bit ``inst_id`` is 1
 25:16       point count P, 0 to 512 (a larger value is taken as 512)
 127:26      reserved, 0
 ==========  =====================================================================
@@ -131,7 +132,7 @@ Centroid (type 6)
 ==========  =====================================================================
 bits        field
 ==========  =====================================================================
-3:0         instance ID; only that instance takes the centroid
+3:0         instance ID, the only instance that takes the centroid
 15:8        tag, returned in the result header
 31:16       x, signed 16-bit
 47:32       y
@@ -158,7 +159,7 @@ bits        field
 ==========  =====================================================================
 63          1
 62:15       0
-14:12       empty flags, bit 12 for scale 0; set when no candidate lay inside that radius
+14:12       empty flags, bit 12 for scale 0, set when no candidate lay inside that radius
 11:8        instance ID
 7:0         tag of the centroid
 ==========  =====================================================================
@@ -182,7 +183,7 @@ least one cycle with the frame low separates two packets.
 bits        field
 ==========  =====================================================================
 47          1 for a write, 0 for a read
-46          broadcast: every instance takes a write; a broadcast read is ignored
+46          broadcast, taken by every instance for a write and ignored for a read
 45:42       instance ID
 41:36       register address
 35:32       reserved, 0
@@ -205,7 +206,7 @@ addr     name            access  bits
 0x01     STATUS          R       0 centroid overflow, 1 write while busy, 2 malformed packet,
                                  3 write during commit, 4 commit pending, 5 clear pending
 0x02     STATUS_CLEAR    W       3:0 mask of sticky bits 3:0 to clear
-0x03     COMMIT          R/W     a write requests a commit; read bit 0 is the commit pending flag
+0x03     COMMIT          R/W     a write requests a commit, and bit 0 reads the commit pending flag
 0x04     R2_0_LO         R/W     31:0 of r² for scale 0
 0x05     R2_0_HI         R/W     1:0, bits 33:32 of r² for scale 0
 0x06     R2_1_LO         R/W     scale 1, as 0x04
@@ -216,28 +217,28 @@ addr     name            access  bits
 0x0B     REL_SHIFT       R/W     3:0 relative-coordinate shift of scale 0, 11:8 scale 1, 19:16 scale 2
 0x0C     RQ_SHIFT_L1     R/W     5:0 layer 1 requantization shift of scale 0, 13:8 scale 1, 21:16 scale 2
 0x0D     RQ_SHIFT_L2     R/W     layer 2, as 0x0C
-other                    R       reads 0; writes are ignored
+other                    R       reads 0, and writes are ignored
 =======  ==============  ======  =============================================================
 
 Unused bits read 0. All registers reset to 0. A k of 0 or above its scale's
-maximum (8, 16 and 32) is taken as that maximum; the register reads back the
-value written.
+maximum (8, 16 and 32) is taken as that maximum, while the register reads back
+the value written.
 
 Configuration registers 0x04 to 0x0D sit in the ring domain and do nothing
 until a commit. A write to COMMIT sets the pending flag and hands a request to
 the clk domain. The clk domain takes it in the first cycle in which no centroid
 is queued or in flight, copies every configuration register at once, and
 applies the copy 4 cycles later if the request is still standing and no
-centroid has been taken in between; otherwise it waits for the next such cycle.
-The pending flag falls once the copy is applied. A host that keeps centroids outstanding delays a commit. A
-write to registers 0x04 to 0x0D while a commit is pending is dropped and sets
-status bit 3.
+centroid has been taken in between. Otherwise it waits for the next such
+cycle. The pending flag falls once the copy is applied. A host that keeps
+centroids outstanding therefore delays a commit. A write to registers 0x04 to 0x0D while
+a commit is pending is dropped and sets status bit 3.
 
 Status bits 0 and 1 are set in the clk domain and held there until cleared.
 They reach STATUS through a two-stage synchronizer, so a read sees an event
 about 3 ``ring_clk`` cycles after it happened. A write to STATUS_CLEAR clears
 bits 2 and 3 at once and hands bits 0 and 1 to the clk domain by a
-request/acknowledge handshake; the clear pending flag is high until the
+request/acknowledge handshake, and the clear pending flag is high until the
 handshake ends. A second clear of bits 0 and 1 written while one is pending is
 dropped. An event in the clk domain during that handshake may or may not
 survive the clear.
@@ -250,24 +251,24 @@ case                                        outcome
 ==========================================  ====================================================================
 tile or weight beat while a centroid is     The beat is written at once, because the chain cannot wait, and
 queued or in flight                         status bit 1 is set. The packets of those centroids are still sent
-                                            with the right tag and ID; their features and empty flags are
-                                            unspecified.
+                                            with the right tag and ID, but their features and empty flags
+                                            are unspecified.
 17th outstanding centroid                   Dropped, and status bit 0 is set. A centroid is outstanding from
                                             the cycle in which it is taken until its header leaves on
                                             ``rc_out``. A centroid on ``bc_in`` in any cycle after the one in
-                                            which a header leaves sees that entry free; in the same cycle the
+                                            which a header leaves sees that entry free. In the same cycle the
                                             order is free.
 centroid for a tile of fewer points, or     The ball query scans the P points of the current tile. A scale with
 r² of 0                                     no hit returns zeros and sets its empty flag.
 k of 0 or above the maximum                 Taken as the maximum.
 commit while centroids are outstanding      Waits until none is queued or in flight.
-config write while a commit is pending      Dropped; status bit 3.
+config write while a commit is pending      Dropped, and status bit 3 is set.
 coordinate RAM: tile write, gather and      Tile writes first, then the gather, then the ball query. Only the
 ball query in one cycle                     latency of a centroid changes. A tile sent again with the values the
                                             RAMs already hold therefore leaves every packet as it was, although
                                             status bit 1 is set.
-two events on one sticky status bit         The bit is a level; any number of events set it once.
-clear and event in the same cycle           Order free: the event may or may not survive.
+two events on one sticky status bit         The bit is a level, which any number of events set once.
+clear and event in the same cycle           Order free. The event may or may not survive.
 ==========================================  ====================================================================
 
 Resets
@@ -289,9 +290,10 @@ kept. A commit that is pending in the ring domain is taken after the reset.
 ``ring_rst_n``. A ring packet whose first bit is sampled at edge F and last
 bit at edge L is taken if and only if ``ring_rst_n`` was high at every
 ``ring_clk`` edge from F-3 to L-1 (two for the synchronizer, one to see the
-gap before the frame). A read cut by the reset returns unspecified data. The reset returns the ring registers to
-0, drops a pending commit or clear that the clk domain has not yet applied, and
-leaves the active configuration in the clk domain as it was.
+gap before the frame). A read cut by the reset returns unspecified data. The
+reset returns the ring registers to 0, drops a pending commit or clear that the
+clk domain has not yet applied, and leaves the active configuration in the clk
+domain as it was.
 
 Minimum lengths
 

@@ -22,10 +22,10 @@ scans the tile, gathers the neighbours, runs the MLP and inserts a 13-beat
 packet into empty cycles of the result chain, in the order in which it took the
 centroids.
 
-What the block shows at its pins is defined in *Pastelle-SA interface*: ports,
-beat formats, ring registers, the result packet, resets and the outcome of
-requests that meet. This document explains how the block meets it. Its figures
-are derived from the design and are not measurements.
+The ports, beat formats, ring registers, result packet and resets, and the
+outcome of requests that meet, are defined in *Pastelle-SA interface*. Here we
+explain how the block meets that page. The figures are derived from the design
+and are not measurements.
 
 Units and data flow
 -------------------
@@ -265,7 +265,11 @@ starting utilization::
 
 With the first estimate of 8,000 um² of cells the core area is 31,783 um², or
 about 126 x 252 um. The outline is recomputed from the first synthesis,
-rounded to the row and site grid, and fixed at RTL freeze.
+rounded to the row and site grid, and fixed at RTL freeze. The released die is
+124.416 x 248.832 um around a core of 122.256 x 246.240 um (run 015). Its width
+is a multiple of 1.728 um, the least common multiple of the site width and the
+M1, M3, M5 and M7 pitches, so that abutted instances all sit on the same
+tracks. The derivation is in *013: RTL freeze*, section "Changes after freeze".
 
 The floorplan follows the data flow in three bands.
 
@@ -324,7 +328,7 @@ Clocks, power and cells
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 ``clk`` and ``ring_clk`` enter at the middle of the north edge, and each has
-its own tree. The far corners lie about 315 um away (63 + 252 um), so each tree
+its own tree. The far corners lie about 311 um away (62 + 249 um), so each tree
 needs a trunk on M5 to M7 to keep insertion delay at or below 350 ps at SS at
 every register, the port registers on both edges included. Skew is at most
 80 ps. Equal insertion at the port registers of every instance is what lets the
@@ -332,10 +336,11 @@ array time as one.
 
 The grid has M1 rails and straps on M2 to M7, with the block's supply pins on
 M7. The M5 straps stand 2.7 um apart, twice as dense as the first grid,
-because the index RF dropped 1.1% with straps 5.4 um apart. M8 and M9 carry the chip grid. Of the 3% static drop allowed on each rail,
-1% (6.3 mV) is spent inside the block and 2% in the chip grid, which
-pastelle_pair models. The analysis assumes 2 mW for each SRAM macro, so the IR
-figures are estimates.
+because the index RF dropped 1.1% with straps 5.4 um apart. M8 and M9 carry
+the chip grid. Of the 3% static drop allowed on each rail, 1% (6.3 mV) is
+spent inside the block and 2% in the chip grid, which pastelle_pair models.
+The analysis assumes 2 mW for each SRAM macro, so the IR figures are
+estimates.
 
 Cells are mainly LVT. SLVT is allowed on at most 32% of the cells.
 
@@ -418,19 +423,21 @@ Test
 ----
 
 The block has full scan on SDFH flip-flops, which have only an inverted
-output, so the chains invert. Eight chains are stitched once the clock tree
-stands, in clock order: each chain visits the leaves of the tree from the
+output, so the chains invert. Eight chains are stitched in clock order once
+the clock tree stands. Each chain visits the leaves of the tree from the
 latest arrival to the earliest, and the flops of one leaf by nearest
 neighbour. Stitching by location alone made a third of all shifts miss hold
-at FF and took about 8,000 hold buffers; clock order takes about 2,200. Chains 0 to 6 hold the clk registers with balanced lengths,
-and chain 7 holds the ring_clk registers and shifts on ``ring_clk``. No chain
-ends on the first stage of a synchronizer. The SRAM macros are not scanned.
+at FF and took about 8,000 hold buffers, where clock order takes about 2,200.
+Chains 0 to 6 hold the clk registers with balanced lengths, and chain 7 holds
+the ring_clk registers and shifts on ``ring_clk``. No chain ends on the first
+stage of a synchronizer. The SRAM macros are not scanned.
 
 Clock gates are ICG cells behind ``pastelle_clock_gate``, and their test
 enable is ``scan_en`` or ``test_mode``. Synthesis infers more gates, which
 come with the test enable tied low, and the scan stage connects it to
-``scan_en`` so that the flops behind them shift. In test mode both reset synchronizers
-pass the pin straight through, so the tester controls reset directly.
+``scan_en`` so that the flops behind them shift. In test mode both reset
+synchronizers pass the pin straight through, and the tester controls reset
+directly.
 
 =======  =========  ===========  ==========  ==========
 mode     scan_en    test_mode    clk         ring_clk

@@ -1,5 +1,4 @@
-# Flat timing of the pair across the shared edge, as built and with u_east's
-# clocks FLAT_SKEW ps late and early
+# Flat timing of the pair across the shared edge
 
 source $::env(FLOW_SETTINGS)
 set_thread_count $thread_count

@@ -1,6 +1,4 @@
-# Holds a placed or routed Pastelle-SA and the flow's settings to the
-# floorplan and scan targets. Reads CHECK_DEF (and CHECK_FLOORPLAN_DEF for the
-# starting utilization); prints one line per fault and fails on any.
+# Floorplan and scan targets of the layout and the flow's settings
 
 source $::env(FLOW_SETTINGS)
 

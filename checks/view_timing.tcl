@@ -1,9 +1,8 @@
 # Port timing of a corner's timing view against the routed block
-# Run with CHECK_SIDE=block first, which also writes the wrapper for the
-# view, then with CHECK_SIDE=view, which times the view and compares.
 
 source $::env(FLOW_SETTINGS)
 
+# The block side runs first, since it writes the wrapper that the view side links.
 set side $::env(CHECK_SIDE)
 set corner [dict get {ss slow tt typical ff fast} $::env(CHECK_CORNER)]
 set figures_file $::env(CHECK_OUT)/view_timing_$::env(CHECK_CORNER).txt

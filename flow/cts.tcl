@@ -1,4 +1,4 @@
-# Clock tree stage: trees for clk and ring_clk, port budgets from the tree, repair at both corners
+# Clock tree stage
 
 source flow/load.tcl
 source flow/constraints.tcl

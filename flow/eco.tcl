@@ -1,4 +1,4 @@
-# ECO stage: mends what timing on extracted wires still misses in the routed block, one mode a run
+# ECO stage on extracted wires, one mode a run
 
 set ::clock_tree_built 1
 source flow/load.tcl

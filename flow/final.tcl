@@ -1,4 +1,4 @@
-# Final stage: routed DEF, netlist and timing on extracted wires at both corners
+# Final stage
 
 set ::clock_tree_built 1
 source flow/load.tcl

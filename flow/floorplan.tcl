@@ -1,4 +1,4 @@
-# Floorplan stage: outline, memories, pins, taps and the power grid
+# Floorplan stage
 
 source flow/load.tcl
 source flow/constraints.tcl

@@ -1,4 +1,4 @@
-# Global placement stage, timing driven with the scan flops in
+# Global placement stage
 
 source flow/load.tcl
 source flow/constraints.tcl

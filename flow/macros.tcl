@@ -1,7 +1,4 @@
 # Memory placement
-# North band: coordinate RAM and index RF, then both feature RAMs, each pair
-# mirrored so that its pin edges face a shared channel. South band: weight
-# RAMs on the west and east edges, pins towards the MAC column between them.
 
 set block [ord::get_db_block]
 
@@ -37,6 +34,8 @@ set core_x1 [ord::dbu_to_microns [$core xMax]]
 set core_y1 [ord::dbu_to_microns [$core yMax]]
 
 # North band
+# Coordinate RAM and index RF, then both feature RAMs, each pair mirrored so
+# that its pin edges face a shared channel
 set coordinate_ram {}
 set feature_rams {}
 foreach inst [by_name [dict get $memories fakeram_256x128]] {
@@ -67,7 +66,7 @@ set east_x [expr {floor(($core_x1 - $ram_width) / $site_width) * $site_width}]
 place_memory [lindex $feature_rams 1] $east_x $north_y R0
 place_memory [lindex $feature_rams 0] [expr {$east_x - $channel - $ram_width}] $north_y MY
 
-# South band
+# South band, pins towards the MAC column
 set weight_rams [by_name [dict get $memories fakeram7_64x256]]
 lassign [memory_size [lindex $weight_rams 0]] weight_width weight_height
 set south_y [expr {ceil($core_y0 / 0.048) * 0.048}]

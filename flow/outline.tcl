@@ -21,8 +21,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # The die at the starting utilization, with its width taken down to the die
-# grid and its height exactly twice that; the core is what the margins and
-# whole row groups leave
+# grid and its height exactly twice that. The core is what the margins and
+# whole row groups leave.
 set core_area [expr {($cell_area + $macro_area) / $start_utilization}]
 set width [expr {sqrt($core_area / 2.0) + 2 * $core_margin}]
 set die_width [expr {floor($width / $die_grid + 1e-9) * $die_grid}]

@@ -1,17 +1,18 @@
 # Power grid
-# M1 and M2 rails follow the rows, straps run on M5, M6 and M7, and the block
-# is fed at its M7 straps. M8 and M9 belong to the chip. The M5 straps stand
-# 2.7 um apart: at 5.4 um only two crossed the 8.4 um wide index RF, whose
-# supply then dropped 7.7 mV, over the 1% that the block may spend.
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# Straps stop at M7, since M8 and M9 belong to the chip.
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+
+# The M5 straps stand 2.7 um apart. At 5.4 um only two crossed the 8.4 um
+# wide index RF, whose supply then dropped 7.7 mV, over the 1% that the block
+# may spend.
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.64 -pitch 10.8 -offset 2.0

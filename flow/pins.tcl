@@ -1,7 +1,4 @@
-# Pins
-# Every west pin has its east partner at the same height and layer, so that
-# abutted instances join chain to chain. They sit in the middle band, where
-# rows reach both edges, alternately on M4 and M6.
+# Side and north pins
 
 set block [ord::get_db_block]
 set die [$block getDieArea]
@@ -47,6 +44,8 @@ if {$used > $band_y1 - $band_y0} {
 set start [expr {($band_y0 + $band_y1 - $used) / 2}]
 puts [format "side pins from %.3f um every %.3f um on each layer" $start $step]
 
+# Every west pin has its east partner at the same height and layer, so that
+# abutted instances join chain to chain. The layers alternate between M4 and M6.
 set layer_tracks {M4 {0.012 0.048 0.024} M6 {0.016 0.064 0.032}}
 set pin_depth 0.240
 set index 0

@@ -1,4 +1,4 @@
-# Placement stage: incremental placement, repair and legalization
+# Placement stage
 
 source flow/load.tcl
 source flow/constraints.tcl

@@ -6,7 +6,7 @@ set lef_dir $platform_dir/lef
 set tech_lef $lef_dir/asap7_tech_1x_201209.lef
 set thread_count 8
 
-# LVT is the main flavour; SLVT is allowed on up to 32% of the cells.
+# LVT is the main flavour, and SLVT is allowed on up to 32% of the cells.
 set flavours {LVT SLVT}
 set cell_lefs {}
 set cell_gds {}

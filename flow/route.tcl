@@ -1,4 +1,4 @@
-# Routing stage: global route, repair, fill, detailed route and checks
+# Routing stage
 
 set ::clock_tree_built 1
 source flow/load.tcl

@@ -1,8 +1,5 @@
 # Scan stitch in clock order, once the clock tree stands
-# Chains 0 to 6 hold the clk flops, split into horizontal bands of equal
-# count, and chain 7 the ring_clk flops. Each chain runs from its scan_in pin
-# on the west edge to its scan_out pin on the east edge.
-#
+
 # A shift from a flop on an early leaf of the tree into one on a later leaf
 # misses hold at the fast corner. With chains stitched by placement alone,
 # a third of all shifts did, and took 8,000 hold buffers. So each chain
@@ -86,6 +83,7 @@ proc clock_order {flops} {
   return $order
 }
 
+# Chains 0 to 6 by bands of height, chain 7 for ring_clk
 set chains [dict create]
 set core_chains [expr {$chain_count - 1}]
 set by_height [lsort -real -index 2 $core_flops]

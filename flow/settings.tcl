@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] platform.tcl]
 # of 1.728 um, the least common multiple of the site width and the M1, M3, M5
 # and M7 pitches, so that instances placed side by side all sit on the
 # vertical tracks. The core is a whole number of 8-row groups inside it, at
-# 54% starting utilization; the spare height goes to the north margin.
+# 54% starting utilization, and the spare height goes to the north margin.
 set start_utilization 0.54
 set die_grid 1.728
 set die_width 124.416
@@ -57,7 +57,7 @@ set setup_margin 10
 set hold_margin 5
 set eco_hold_margin 5
 
-# Routing
+# Global and detailed routing
 # Global routing keeps a quarter of each layer in reserve, as the platform does.
 set routing_adjustment 0.25
 set detail_layers {M2 M7}

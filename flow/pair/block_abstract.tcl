@@ -6,14 +6,13 @@ set lef $::env(STAGE_OUTPUT)
 write_abstract_lef -bloat_occupied_layers $lef
 
 # The abstract closes every used layer over the whole block, pins included.
-# Each north pin gets two openings: its own track, 0.2 um each side of the
-# pin and one spacing below it, and the layer above over the same stretch,
-# from three spacings below the pin to the edge, which leaves room for the
-# end of a wire that lands on the pin. The check below confirms on
-# the block's database that only the pin's own net has metal or vias there.
-# The obstructions that border an opening take the layer's least width for
-# their spacing rules, because a wide obstruction would ask for three times
-# the spacing of the minimum-width wires that the block has there.
+# Each north pin gets two openings. One is on its own track, 0.2 um each side
+# of the pin and one spacing below it. The other is on the layer above over
+# the same stretch, from three spacings below the pin to the edge, which
+# leaves room for the end of a wire that lands on the pin. The obstructions
+# that border an opening take the layer's least width for their spacing
+# rules, because a wide obstruction would ask for three times the spacing of
+# the minimum-width wires that the block has there.
 set reach 0.2
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]

@@ -1,14 +1,13 @@
-# Bump map over the pair and the M9 points that each bump feeds. Run alone
-# (tclsh flow/pair/bumps.tcl) it prints power.sources for the sign-off file.
+# Bump points on M9, printed as the sign-off file's power sources when run alone
 
 if {![info exists chip_strap_width]} {
   set ::env(FLOW_SETTINGS) [file join [file dirname [info script]] settings.tcl]
   source $::env(FLOW_SETTINGS)
 }
 
-# {net x y} of every M9 point under a bump pad: on each strap of the bump's
+# {net x y} of every M9 point under a bump pad, on each strap of the bump's
 # net that lies wholly under the pad, at the pad's centre and 6 um above and
-# below it.
+# below it
 proc bump_points {die_x1 die_y1} {
   global bump_pitch_x bump_pitch_y bump_pad chip_strap_width chip_strap_spacing m9_offset
   set strap_pitch [expr {2 * ($chip_strap_width + $chip_strap_spacing)}]

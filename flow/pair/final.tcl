@@ -1,5 +1,4 @@
-# Pair final stage: DEF, netlist, parasitics, timing at both corners and the
-# chip grid's own drop estimate
+# Pair final stage
 
 set ::clock_tree_built 1
 source flow/pair/load.tcl
@@ -9,7 +8,7 @@ set build [file dirname $::env(STAGE_OUTPUT)]
 set stage [file rootname $::env(STAGE_OUTPUT)]
 set block [ord::get_db_block]
 
-# Layout and netlist; fill, decap and taps carry no logic
+# Layout, and a netlist without fill, decap and taps
 write_def $build/final.def
 set physical_cells {}
 foreach lib [[ord::get_db] getLibs] {
@@ -28,8 +27,8 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > ${stage}_
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Clock arrival at each instance's clock pins; the difference is the pair's
-# own share of the skew between neighbours.
+# Clock arrival at each instance's clock pins, whose difference is the
+# pair's own share of the skew between neighbours
 set channel [open ${stage}_clock.txt w]
 foreach clock {clk ring_clk} {
   foreach corner $corners {

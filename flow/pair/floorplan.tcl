@@ -1,4 +1,4 @@
-# Pair floorplan stage: abutted blocks, pins, the pair's cells and the chip grid
+# Pair floorplan stage
 
 source flow/pair/load.tcl
 

@@ -1,7 +1,4 @@
-# Chip grid
-# M8 and M9 straps in pairs over the whole die, fed from the bumps on M9.
-# Each block joins M8 at its M7 supply pins. The channel rows take their
-# rails up to M8 through M5 straps.
+# Chip grid, and the channel's rails up to it
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground

@@ -1,4 +1,4 @@
-# Pair routing stage: north wiring in the channel, fill and checks
+# Pair routing stage
 
 set ::clock_tree_built 1
 source flow/pair/load.tcl

@@ -38,8 +38,8 @@ set clock_buffer BUFx8_ASAP7_75t_L
 # M8 runs along x and M9 along y over both blocks, VDD and VSS in turn, at
 # the least spacing that wide straps need (1 um). Offsets are strap centres.
 # The M8 offset puts one strap of each net wholly over the channel rows, so
-# that the channel's M5 straps reach both without entering the blocks; this
-# sets the channel's height. The blocks take M8 at their M7 pins.
+# that the channel's M5 straps reach both without entering the blocks, and
+# this sets the channel's height. The blocks take M8 at their M7 pins.
 set chip_strap_width 1.6
 set chip_strap_spacing 1.0
 set m8_offset 5.1
@@ -60,7 +60,7 @@ set bump_pad 16.0
 set channel_strap_width 0.12
 set channel_strap_pitch 5.4
 
-# Drop estimate: each block at its own sign-off power, at the typical supply
+# Drop estimate, with each block at its own sign-off power and the typical supply
 set block_power_mw 53.0
 set supply_volts 0.7
 

@@ -5,23 +5,35 @@ The chip carries 16 instances of the hardened ``pastelle_sa`` block in two
 rows of eight. Within a row the instances abut west to east, so the broadcast
 chain, the result chain, the configuration ring and the scan chains pass from
 one instance straight into the next, with no wiring at the chip level. The
-chip supplies the clocks, resets, test inputs and instance ID from above the
-north edge, and the chip grid on M8 and M9 over every instance.
+chip brings the clocks, resets, test inputs and instance ID to the north edge
+of every instance, and runs its own supply grid on M8 and M9 over them.
 
-``pastelle_pair`` is two abutted instances, ``u_west`` (ID 0) and ``u_east``
-(ID 1), with the north wiring, the chip grid and the bumps that a row needs.
-We use it to show that the array times flat across a shared edge before the
-block is handed off. This page is what the chip team needs from both.
+We check the array on ``pastelle_pair``, two abutted instances ``u_west``
+(ID 0) and ``u_east`` (ID 1) with the north wiring, the chip grid and the
+bumps that a row needs. Block figures on this page come from the block's
+run 015 and pair figures from the pair's run 016, both on the released
+outline.
 
-Abutment
---------
+Outline and abutment
+--------------------
 
-The block is 125.28 um wide and 248.4 um tall. Each chain input on the west
-edge has its output partner on the east edge at exactly the same height and
-on the same layer, so placing the next instance 125.28 um further east, at
-the same y and in orientation R0, connects every chain. The side pins sit in
-the middle band of the edge, where standard-cell rows reach it, and alternate
-between M4 and M6. Every pin is 0.24 um deep.
+The block is 124.416 um wide and 248.832 um tall (run 015). The width is 72
+steps of 1.728 um, the least common multiple of the 54 nm site and the 36,
+48 and 64 nm pitches of the vertical layers M1, M3, M5 and M7, and the height
+is exactly twice the width. Once the first instance of a row is placed on
+the chip's sites and tracks, every other instance of the row is too. The
+earlier 125.28 um die left every second instance 32 nm off the M7 tracks,
+which the pair's DRC showed at the clock pins.
+
+The next instance of a row goes 124.416 um further east, at the same y and
+in orientation R0. Each chain input on the west edge has its output partner
+on the east edge at exactly the same height and on the same layer, so this
+connects every chain. The side pins sit in the middle band of the edge,
+where standard-cell rows reach it between the memories, and alternate
+between M4 and M6. Every pin is 0.24 um deep. The heights below are read
+from the block's LEF. They did not change with the new outline, because the
+core and its rows kept their place and the extra 0.432 um of height went to
+the north margin.
 
 =========================================  =====  ==============  ================
 signals (west input, east output)          pins   layers          height (um)
@@ -34,80 +46,89 @@ signals (west input, east output)          pins   layers          height (um)
 ``scan_in`` / ``scan_out``                 8      M4, M6          157.680-159.456
 =========================================  =====  ==============  ================
 
-The exact shape of every pin is in the block's LEF. The chain inputs at the
-west end of a row and the outputs at the east end are the chip's to drive and
-load, with the budgets of *Pastelle-SA specification*, section "Chain timing".
+The chain inputs at the west end of a row and the outputs at the east end
+are the chip's to drive and load, with the budgets of *Pastelle-SA
+specification*, section "Chain timing".
 
 North edge
 ----------
 
 The north pins are wires of their layer's width on the top track inside the
-outline, reached from above by a via. Within 0.2 um of each pin, no other net
-of the block has metal or vias on the pin's track or on the layer above it.
+outline, and the chip reaches each one by a via from the layer above. The M4
+pins lie at y = 248.784-248.808 um and the M6 pins at 248.768-248.800 um.
 
-================  =====  ======================  ==========================================
-pin               layer  x (um)                  driven in the pair by
-================  =====  ======================  ==========================================
-``clk``           M6     62.160-62.352           ``BUFx8`` at the middle of the pair
-``ring_clk``      M6     62.928-63.120           ``BUFx8`` at the middle of the pair
-``rst_n``         M4     61.392-61.584           a ``BUFx4`` of its own from ``west_rst_n``
-                                                 or ``east_rst_n``
-``ring_rst_n``    M4     63.696-63.888           a ``BUFx4`` of its own from
-                                                 ``west_ring_rst_n`` or ``east_ring_rst_n``
-``scan_en``       M4     60.624-60.816           one ``BUFx4`` for both instances
-``test_mode``     M4     64.464-64.656           one ``BUFx4`` for both instances
-``inst_id[3:0]``  M4     57.552-60.048           a tie cell on each bit, next to the pin
-================  =====  ======================  ==========================================
+================  =====  ===============  ==========================================
+pin               layer  x (um)           driven in the pair by
+================  =====  ===============  ==========================================
+``inst_id[3:0]``  M4     57.120-59.616    a tie cell on each bit, next to the pin
+``scan_en``       M4     60.192-60.384    one ``BUFx4`` for both instances
+``rst_n``         M4     60.960-61.152    a ``BUFx4`` of its own from ``west_rst_n``
+                                          or ``east_rst_n``
+``clk``           M6     61.728-61.920    a ``BUFx8`` at the middle of the pair
+``ring_clk``      M6     62.496-62.688    a ``BUFx8`` at the middle of the pair
+``ring_rst_n``    M4     63.264-63.456    a ``BUFx4`` of its own from
+                                          ``west_ring_rst_n`` or ``east_ring_rst_n``
+``test_mode``     M4     64.032-64.224    one ``BUFx4`` for both instances
+================  =====  ===============  ==========================================
 
-The pair's own north pins stand on the north edge of a 4.59 um channel of
-standard-cell rows above the blocks. The clock pins (M7) are at the middle,
-so the two clock branches are equally long, and each reset pin (M5) stands
-above the instance pin that it drives. The channel is as tall as one M8 strap
-of each supply net needs, so that the channel's rails reach both without
-entering the blocks.
+The ``inst_id`` pins are 0.768 um apart, bit 3 furthest west.
+
+The block keeps the chip's landing free. On the layer above each north pin
+(M5 over the M4 pins, M7 over ``clk`` and ``ring_clk``) it has no metal and
+no via from 0.2 um west of the pin to 0.2 um east of it, and from three
+spacings below the pin up to the north edge. On the pin's own track, over
+the same stretch, only the pin's own net has metal. The floorplan blocks
+that area for the block's router, which reaches every north pin from below
+or along its own track, and the abstract is not written if any shape of the
+block lies there. The chip can therefore land its via anywhere along a north
+pin and run its wire on the layer above to the edge, in every instance
+alike.
 
 The abstract in the block's views closes every used layer over the whole
-block, the north pins included, so no router can reach them. The pair is
-therefore built with an abstract of its own (``make pair-abstract`` writes it
-to ``build/pastelle_pair/block/pastelle_sa.lef``). It is the same closed
-abstract with two openings at each north pin, one on the pin's track and one
-on the layer above it, each 0.2 um beyond the pin on both sides. The flow
-checks on the block's database that no other net has metal or vias there.
-The chip should take this abstract, or views written the same way.
+block, the north pins included, so no router can reach them. The chip
+should take the pair's abstract (``build/pastelle_pair/block/pastelle_sa.lef``),
+which is the same closed abstract with these two openings at each north pin,
+or views written the same way.
 
-Inside the block, ``clk`` and ``ring_clk`` reach their pins on M7, with a V6
-cut onto each pin at x = 62.208-62.240 um and 62.976-63.008 um, which no
-abstract shows. A via from above must keep 45 nm from these cuts,
-and must not join their M7 wires with a jog. The block is 125.28 um wide, no
-multiple of the 64 nm M7 pitch, so in every second instance of a row these
-wires lie 32 nm off the chip's M7 tracks. The pair still breaks the two rules
-at these pins (*010: first pair layout and chip grid*).
+The pair is 248.832 x 253.422 um, with its north wiring in a channel of 17
+standard-cell rows (4.59 um) above the blocks. Its clock pins (M7) are at
+the middle, where both clock branches are equally long, and each reset pin
+(M5) stands above the instance pin that it drives.
 
 Clocks
 ------
 
-Inside the block, each clock has its own tree from the north pin. At SS the
-insertion delay must be at most 350 ps at every register (the routed block
-has 256.4 ps on average and 284.3 ps at most for ``clk``). The chip must
-deliver ``clk`` and ``ring_clk`` to the north pins of neighbouring instances
-within 30 ps of each other. This limit comes from the abutted ports. Each
-block meets hold at every chain and scan port with 15 ps of margin on its
-own side, counted from its mean clock arrival, so two neighbours together
-cover 30 ps of skew. In the pair the two instances' clock pins lie within
-0.2 ps of each other.
+Inside the block, each clock has its own tree from its north pin, and the
+insertion delay must stay at or below 350 ps at SS at every register. The
+routed block has these figures at SS (``make check-clock-figures``,
+run 015):
 
-The flat timing below shows more room than the 30 ps. As built, the worst
-hold path across the shared edge has 83.2 ps of slack at FF, because the
-budget counts the neighbour's output from its clock edge, while the real
-path also passes its last register's clock-to-output delay and the cells
-behind it. The chip should still plan for 30 ps, since the margin beyond it
-is not designed in and can shrink with any change to the block.
+==========  =========  ========  ========  ========  =======
+clock       registers  min       mean      max       skew
+==========  =========  ========  ========  ========  =======
+clk         14,023     245.5 ps  261.5 ps  276.2 ps  30.6 ps
+ring_clk    277        105.2 ps  109.2 ps  112.3 ps  7.1 ps
+==========  =========  ========  ========  ========  =======
+
+The chip must deliver ``clk`` and ``ring_clk`` to the north pins of
+neighbouring instances within 30 ps of each other. This limit comes from
+the abutted ports. Each block meets hold at every chain and scan port with
+15 ps of margin on its own side, counted from its mean clock arrival, so two
+neighbours together cover 30 ps of skew. In the pair the clock pins of the
+two instances lie within 0.2 ps of each other (run 016).
+
+The flat timing below shows more room than that, because the budget counts
+the neighbour's output from its clock edge, while the real path also passes
+its last register's clock-to-output delay and the cells behind it. The chip
+should still plan for 30 ps, since the margin beyond it is not designed in
+and can shrink with any change to the block.
 
 Resets
 ------
 
 Both resets are asynchronous at the pins. The chip drives each instance's
 ``rst_n`` and ``ring_rst_n``, and may share one net among all instances.
+Both clocks must run during a reset.
 
 ==============  ===================  ========================================================
 reset           one instance         at power-up, all instances together, row or ring of N
@@ -118,108 +139,170 @@ reset           one instance         at power-up, all instances together, row or
                                      start of the ring
 ==============  ===================  ========================================================
 
-Both clocks must run during a reset. A row of eight needs 32 clk cycles
-(30 ns) at power-up and a ring of all 16 instances needs 20 ring_clk cycles
-(80 ns). The longer power-up reset lets the idle chain inputs flush the
-random contents of every forwarding register in the row before any instance
-leaves reset.
+A row of eight needs 32 clk cycles (30 ns) at power-up, and a ring of all 16
+instances 20 ring_clk cycles (80 ns). The longer power-up reset lets the idle
+chain inputs flush the random contents of every forwarding register in the
+row before any instance leaves reset. The row bench
+(``tb/pastelle_row_tb.sv``, run by ``make check-row-reset``) is the test that
+shows these lengths. It chains eight instances as a row of the chip does,
+starts them from random state, resets them together for exactly the row
+lengths with idle inputs, and checks that no instance takes a beat or
+returns a packet that was not asked for.
 
-Power
------
+Power and the chip grid
+-----------------------
 
-The block's supply pins are its M7 straps, VDD and VSS in turn every 10.8 um
-along x, across the whole height. The chip grid runs over them:
+The block's supply pins are twelve M7 straps of each net, 0.544 um wide and
+10.8 um apart along x, from y = 1.071 to 247.329 um. The VSS straps are
+centred at x = 3.08 + 10.8k um and the VDD straps 1.184 um further east. The
+chip grid runs over them, and M7 joins M8 at every crossing over a block.
 
-=====  =========  ======  =========  ===================================
-layer  direction  width   spacing    centres of the VDD straps
-=====  =========  ======  =========  ===================================
-M8     x          1.6 um  1.0 um     y = 5.1 + 5.2k um, VSS 2.6 um higher
-M9     y          1.6 um  1.0 um     x = 1.0 + 5.2k um, VSS 2.6 um further east
-=====  =========  ======  =========  ===================================
+=====  =========  ======  =======  ===========================================
+layer  direction  width   spacing  centres of the VDD straps
+=====  =========  ======  =======  ===========================================
+M8     x          1.6 um  1.0 um   y = 5.1 + 5.2k um, VSS 2.6 um higher
+M9     y          1.6 um  1.0 um   x = 1.0 + 5.2k um, VSS 2.6 um further east
+=====  =========  ======  =======  ===========================================
 
-M7 joins M8 at every crossing over a block. The pair places its grid from
-its own lower-left corner, which is the lower-left corner of ``u_west``.
-
-The pair assumes bumps with 16 um pads on a grid of 31.32 um in x and
-31.05 um in y, four columns and eight rows over each block, with the first
-bump centre at (15.66, 15.525) um from the block's lower-left corner. VDD and
+The pair places this grid from its own lower-left corner, which is that of
+``u_west``. It assumes bumps with 16 um pads on a grid of 31.104 um both
+ways, four columns and eight rows over each block, with the first bump
+centre at (15.552, 15.552) um from the block's lower-left corner. VDD and
 VSS alternate in both directions, so the bump at column i and row j is VDD
-when i + j is even. Each rail's bumps are 44 um apart on the diagonal. A bump
-feeds each M9 strap of its net that lies wholly under its pad, at the pad's
-centre line and 6 um above and below it. For example, the first VDD bump of
-``u_west`` feeds the VDD straps at x = 11.4, 16.6 and 21.8 um, at y = 9.525,
-15.525 and 21.525 um. The sign-off configuration of the pair lists these
-points as its power sources.
+when i + j is even, and each rail's bumps lie 44 um apart on the diagonal.
+A bump feeds each M9 strap of its net that lies wholly under its pad, at the
+pad's centre line and 6 um above and below it. For example, the first VDD
+bump of ``u_west`` feeds the VDD straps at x = 11.4, 16.6 and 21.8 um, at
+y = 9.552, 15.552 and 21.552 um. ``tclsh flow/pair/bumps.tcl`` prints these
+points, and the pair's sign-off configuration lists them as its power
+sources.
 
 Of the 3% static drop allowed on each rail, 1% is spent inside the block and
-2% in the chip grid, up to the block's M7 pins. The block's analysis takes
-2 mW for each of its seven memories. With the block's own sign-off power of
-53 mW for each instance, sign-off reads 0.98% on VDD and 1.44% on VSS for the
-chip grid of the pair. It draws each instance's whole current at one point in
-the middle of its supply pins, so these figures are on the safe side.
+2% in the chip grid, up to the block's M7 pins. The pair's sign-off takes
+53 mW for each instance and draws it at one point in the middle of the
+instance's supply pins, so its figures are on the safe side.
 
-Views
------
+=========================  ======  ======  =====  =======
+static drop                VDD     VSS     limit  run
+=========================  ======  ======  =====  =======
+inside the block           0.86%   0.83%   1%     015
+chip grid of the pair      0.98%   1.37%   2%     016
+=========================  ======  ======  =====  =======
 
-Every view comes from the block's routed database, by ``make`` from the
-project root.
+Sign-off puts the block's power at 53.1 mW at TT on the workload bench
+(run 015), 38.1 mW of it in the seven memories. The activity comes from a
+simulation without cell delays, so glitch power is left out. The memories'
+share rests on their typical-only views with 2 mW added for each, so the
+power and both drop figures are estimates.
 
-========================  ==========================================================  ====================
-view                      file                                                        target
-========================  ==========================================================  ====================
-LEF abstract              ``build/pastelle_sa/views/pastelle_sa.lef``                 ``views``
-LEF with pin access       ``build/pastelle_pair/block/pastelle_sa.lef``               ``pair-abstract``
-GDS                       ``build/pastelle_sa/final.gds``                             ``final``
-netlist                   ``build/pastelle_sa/final.v``                               ``final``
-Liberty, SS, TT and FF    ``build/pastelle_sa/views/pastelle_sa_*.lib``               ``views``
-SPEF                      ``build/pastelle_sa/8_final.spef``                          ``final``
-SDC                       ``constraints/func.sdc``, ``shift.sdc``, ``common.sdc``     in the repository
-========================  ==========================================================  ====================
+Timing views
+------------
 
-Each Liberty view is written in a session with only its own corner loaded,
-from constraints without ``set_driving_cell``. The views include the block's
-clock insertion in every arc. A top level that times the block by its views
-alone therefore counts a port delay from the block's clock pin, about 250 ps
-before the port registers at SS, while the block's own budgets count from
-the registers' mean arrival. Flat timing has no such gap.
+The Liberty views at SS, TT and FF come from the block's routed database.
+Each is written in a session with only its own corner loaded, from
+constraints without ``set_driving_cell``. ``make check-view-timing`` holds
+every port figure of a view within 10 ps of the routed block, and the worst
+difference is 1.9 ps at each corner (run 015).
 
-``make handoff RUN=016`` collects what the chip takes into ``build/handoff/``:
-the GDS, the LEF with pin access, the netlist without fill, decap and tap
-cells, the Liberty view and SPEF of each corner, and the SDC of both modes.
-Each corner's SPEF is the one its Liberty view was written from
-(``views/pastelle_sa_ss.spef`` and so on). The ``sdc`` folder holds
-``func.sdc`` and ``shift.sdc`` with the ``common.sdc`` that both source,
-without ``set_driving_cell``, as the views read it. Both mode files also
-source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which the folder does
-not contain. ``manifest.txt`` gives every file's size and sha256, the commit
-and whether its tree was clean, and the run named by ``RUN``. Without ``RUN`` the target fails and writes no manifest.
+The views include the block's clock insertion in every arc. A top level that
+times the block by its views alone therefore counts a port delay from the
+block's clock pin, about 250 ps before the port registers at SS, while the
+block's own budgets count from the registers' mean arrival. Flat timing has
+no such gap.
 
-Only what is out of date is rebuilt. The layout stages go by the content of
-their inputs, but the GDS and the views go by file times, so in a fresh
-checkout beside an older build they are written once more. Note that the GDS
-records the time it was written, so a rebuilt GDS gets a new sha256 even where
-its layout is the same.
+The memories have typical views only. Every memory path inside the block
+carries a 10% derate, and its slack is an estimate. No port arc of the views
+passes through a memory, because every chain, ring and scan port meets a
+register first. The chip's timing of the ports therefore does not rest on
+the memories' views.
 
 Flat timing
 -----------
 
 ``make flat-timing`` links both routed block netlists under the pair's
-netlist, reads each instance's parasitics into it, and times the pair's and
-the block's constraints at SS and FF. Every path from ``u_west`` into
-``u_east`` must have non-negative setup slack at SS and hold slack at SS and
-FF, with the clocks as built and with ``u_east``'s clocks 30 ps late and
-30 ps early. ``make flat-timing-bad`` repeats the check with 120 ps of skew,
-which must fail.
+netlist, reads each instance's SPEF of each corner into it, and times the
+pair's and the block's constraints at SS and FF. Every path from ``u_west``
+into ``u_east`` must have non-negative setup slack at SS and hold slack at
+SS and FF, with the clocks as built and with ``u_east``'s clocks 30 ps late
+and 30 ps early. These paths cross the 212 pins of the shared edge and end
+at 441 registers of ``u_east``.
 
-===============  ===========  ==========  ==========
-case             setup SS     hold SS     hold FF
-===============  ===========  ==========  ==========
-as built         +457.4 ps    +185.3 ps   +83.2 ps
-u_east +30 ps    +487.4 ps    +155.3 ps   +53.2 ps
-u_east -30 ps    +427.4 ps    +215.3 ps   +113.2 ps
-u_east +120 ps   +577.4 ps    +65.3 ps    -36.8 ps
-===============  ===========  ==========  ==========
+===============  ==========  ==========  ==========
+u_east clock     setup SS    hold SS     hold FF
+===============  ==========  ==========  ==========
+as built         +439.5 ps   +169.2 ps   +84.4 ps
+30 ps late       +469.5 ps   +139.2 ps   +54.4 ps
+30 ps early      +409.5 ps   +199.2 ps   +114.4 ps
+===============  ==========  ==========  ==========
 
-The same run shows the pair's own west inputs and east outputs against the
-mean clock arrival at the port registers inside the instances. Their worst
-hold slack at FF is +12.5 ps at the inputs and +17.8 ps at the outputs.
+All figures are from run 016. The same run shows the pair's own west inputs
+and east outputs against the mean clock arrival at the port registers
+inside the instances. Their worst hold slack at FF is +11.5 ps at the inputs
+and +17.4 ps at the outputs. ``make flat-timing-bad`` repeats the check with
+120 ps of skew, which must fail. It last ran on run 014's layout, where hold
+at FF missed by 36.8 ps at 151 endpoints.
+
+Hand-off
+--------
+
+``make handoff RUN=016`` collects what the chip takes into
+``build/handoff/``, with a manifest.
+
+========================  ============================================================
+file                      content
+========================  ============================================================
+``pastelle_sa.gds``       layout, with the memories as empty cells
+``pastelle_sa.lef``       the pair's abstract, open over the north pins
+``pastelle_sa.v``         netlist without fill, decap and tap cells
+``pastelle_sa_*.lib``     Liberty view at SS, TT and FF
+``pastelle_sa_*.spef``    parasitics of each corner, the ones its Liberty view was
+                          written from
+``sdc/``                  ``func.sdc`` and ``shift.sdc`` with the ``common.sdc`` that
+                          both source
+``manifest.txt``          size and sha256 of every file, the commit and whether its
+                          tree was clean, and the run named by ``RUN``
+========================  ============================================================
+
+The ``common.sdc`` of the hand-off has no ``set_driving_cell``, as the views
+read it. Both mode files also source ``/opt/signoff/sdc.tcl`` for
+``at_mean_arrival``, which the folder does not contain, so the chip needs
+that procedure or port budgets of its own. Without ``RUN`` the target fails
+and writes no manifest.
+
+Every file is rebuilt only when the content of its inputs changes, so an
+unchanged hand-off keeps its manifest. Note that the GDS records the time it
+was written, so a rebuilt GDS gets a new sha256 even where its layout is the
+same.
+
+Open items
+----------
+
+The block signs off (run 015). The pair's whole sign-off (run 016) ends
+``SIGNOFF OPEN``, with every failure on the pending list. Its other checks
+pass, among them DRC and gate simulation. The items of ``signoff/pending``
+mean this for the chip:
+
+- Sign-off cannot time the pair's outer ports from the block's views,
+  because it sees no register inside a hardened block and counts the port
+  budgets from the ideal clock edge (setup -128.8 ps and hold -201.2 ps at
+  the outer ports, run 016). A chip that times the block by its views meets
+  the same gap (see "Timing views"), so it should time the abutted edges
+  flat, as ``make flat-timing`` does.
+- Sign-off wants a buffer at each of the pair's 424 chain ports, which are
+  the blocks' own pins by abutment. Each block has a buffer behind every
+  chain pin, which its own sign-off checks, so the chip adds none at an
+  abutted edge.
+- Extraction stops at a port that lies inside an instance pin, so the
+  pair's 424 port nets carry no parasitics. An abutted net has no wire of
+  its own, and the block's SPEF covers it up to the pin.
+- The pair has no row in ``runs/signoff.csv`` until a whole run passes with
+  ``--record``. This changes nothing for the chip.
+- The equivalence job of CI gives no answer within its budget. Sign-off's
+  own equiv and rtl checks prove the handed-off netlist against the
+  synthesized one and the RTL, but 1,070 of 44,462 compare points (the
+  ball-query products) rest on 20,000 random cycles (run 015).
+
+The DRC deck covers part of each die only, as sign-off draws its windows.
+The rules it judges showed no marker on 65 of the block's 325 windows
+(run 015) and on 130 of the pair's 650 (run 016). Markers in the rules that
+stock blocks break too are not judged.

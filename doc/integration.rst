@@ -26,9 +26,9 @@ earlier 125.28 um die left every second instance 32 nm off the M7 tracks,
 which the pair's DRC showed at the clock pins.
 
 The next instance of a row goes 124.416 um further east, at the same y and
-in orientation R0. Each chain input on the west edge has its output partner
-on the east edge at exactly the same height and on the same layer, so this
-connects every chain. The side pins sit in the middle band of the edge,
+in orientation R0. This connects every chain, because each chain input on
+the west edge has its output partner on the east edge at exactly the same
+height and on the same layer. The side pins sit in the middle band of the edge,
 where standard-cell rows reach it between the memories, and alternate
 between M4 and M6. Every pin is 0.24 um deep. The heights below are read
 from the block's LEF. They did not change with the new outline, because the
@@ -85,10 +85,11 @@ pin and run its wire on the layer above to the edge, in every instance
 alike.
 
 The abstract in the block's views closes every used layer over the whole
-block, the north pins included, so no router can reach them. The chip
-should take the pair's abstract (``build/pastelle_pair/block/pastelle_sa.lef``),
-which is the same closed abstract with these two openings at each north pin,
-or views written the same way.
+block, the north pins included, and no router can reach them through it. The
+chip should take the pair's abstract
+(``build/pastelle_pair/block/pastelle_sa.lef``), which is the same closed
+abstract with these two openings at each north pin, or views written the same
+way.
 
 The pair is 248.832 x 253.422 um, with its north wiring in a channel of 17
 standard-cell rows (4.59 um) above the blocks. Its clock pins (M7) are at
@@ -168,8 +169,8 @@ The pair places this grid from its own lower-left corner, which is that of
 ``u_west``. It assumes bumps with 16 um pads on a grid of 31.104 um both
 ways, four columns and eight rows over each block, with the first bump
 centre at (15.552, 15.552) um from the block's lower-left corner. VDD and
-VSS alternate in both directions, so the bump at column i and row j is VDD
-when i + j is even, and each rail's bumps lie 44 um apart on the diagonal.
+VSS alternate in both directions. The bump at column i and row j is VDD when
+i + j is even, and each rail's bumps lie 44 um apart on the diagonal.
 A bump feeds each M9 strap of its net that lies wholly under its pad, at the
 pad's centre line and 6 um above and below it. For example, the first VDD
 bump of ``u_west`` feeds the VDD straps at x = 11.4, 16.6 and 21.8 um, at
@@ -180,7 +181,7 @@ sources.
 Of the 3% static drop allowed on each rail, 1% is spent inside the block and
 2% in the chip grid, up to the block's M7 pins. The pair's sign-off takes
 53 mW for each instance and draws it at one point in the middle of the
-instance's supply pins, so its figures are on the safe side.
+instance's supply pins, which puts its figures on the safe side.
 
 =========================  ======  ======  =====  =======
 static drop                VDD     VSS     limit  run
@@ -191,9 +192,9 @@ chip grid of the pair      0.98%   1.37%   2%     016
 
 Sign-off puts the block's power at 53.1 mW at TT on the workload bench
 (run 015), 38.1 mW of it in the seven memories. The activity comes from a
-simulation without cell delays, so glitch power is left out. The memories'
-share rests on their typical-only views with 2 mW added for each, so the
-power and both drop figures are estimates.
+simulation without cell delays and leaves glitch power out. The memories'
+share rests on their typical-only views with 2 mW added for each, and the
+power and both drop figures are therefore estimates.
 
 Timing views
 ------------
@@ -265,14 +266,14 @@ file                      content
 
 The ``common.sdc`` of the hand-off has no ``set_driving_cell``, as the views
 read it. Both mode files also source ``/opt/signoff/sdc.tcl`` for
-``at_mean_arrival``, which the folder does not contain, so the chip needs
-that procedure or port budgets of its own. Without ``RUN`` the target fails
+``at_mean_arrival``, which the folder does not contain. The chip needs that
+procedure or port budgets of its own. Without ``RUN`` the target fails
 and writes no manifest.
 
-Every file is rebuilt only when the content of its inputs changes, so an
+Every file is rebuilt only when the content of its inputs changes, and an
 unchanged hand-off keeps its manifest. Note that the GDS records the time it
-was written, so a rebuilt GDS gets a new sha256 even where its layout is the
-same.
+was written. A rebuilt GDS therefore gets a new sha256 even where its layout
+is the same.
 
 Open items
 ----------
@@ -290,7 +291,7 @@ mean this for the chip:
   flat, as ``make flat-timing`` does.
 - Sign-off wants a buffer at each of the pair's 424 chain ports, which are
   the blocks' own pins by abutment. Each block has a buffer behind every
-  chain pin, which its own sign-off checks, so the chip adds none at an
+  chain pin, which its own sign-off checks, and the chip adds none at an
   abutted edge.
 - Extraction stops at a port that lies inside an instance pin, so the
   pair's 424 port nets carry no parasitics. An abutted net has no wire of

@@ -337,8 +337,9 @@ array time as one.
 The grid has M1 rails and straps on M2 to M7, with the block's supply pins on
 M7. The M5 straps stand 2.7 um apart, twice as dense as the first grid,
 because the index RF dropped 1.1% with straps 5.4 um apart. M8 and M9 carry
-the chip grid. Of the 3% static drop allowed on each rail, 1% (6.3 mV) is
-spent inside the block and 2% in the chip grid, which pastelle_pair models.
+the chip grid. Of the 3% static drop allowed on each rail, 1% is spent
+inside the block and 2% in the chip grid, which pastelle_pair models. The drop
+is analysed at the typical supply of 0.7 V, so 1% is 7 mV.
 The analysis assumes 2 mW for each SRAM macro, so the IR figures are
 estimates.
 

@@ -61,7 +61,7 @@ set channel_strap_width 0.12
 set channel_strap_pitch 5.4
 
 # Drop estimate, with each block at its own sign-off power and the typical supply
-set block_power_mw 53.0
+set block_power_mw 53.1
 set supply_volts 0.7
 
 # M8 and M9 carry no resistance in the platform, which stops the drop

@@ -169,10 +169,12 @@ ci-early: $(basename $(EARLY_DEF)).odb views pair-abstract pair-synth
 	$(PIN) signoff run signoff/pastelle_sa.toml --early $(EARLY_DEF) -j $(THREADS) --out $(CI_OUT)/pastelle_sa.early
 	$(PIN) signoff run signoff/pastelle_pair.toml --early $(PAIR_SYNTH) -j $(THREADS) --out $(CI_OUT)/pastelle_pair.early
 
-# One lane: its steps in order, each timed, stopping at the first failure
+# One lane: its steps in order, each timed, stopping at the first failure.
+# A step runs serially, because the pair's abstract reads the block's
+# database without depending on it.
 ci_lane = @for step in $(1); do \
 	  start=$$(date +%s); \
-	  $(MAKE) --no-print-directory $$step CPUS=$(2) THREADS=$(3) > build/ci-$$step.log 2>&1; status=$$?; \
+	  $(MAKE) --no-print-directory -j1 $$step CPUS=$(2) THREADS=$(3) > build/ci-$$step.log 2>&1; status=$$?; \
 	  cat build/ci-$$step.log; \
 	  echo "CI step $$step: $$(( $$(date +%s) - start )) s, $$( [ $$status -eq 0 ] && echo pass || echo FAIL)"; \
 	  [ $$status -eq 0 ] || exit 1; \

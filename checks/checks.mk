@@ -5,9 +5,9 @@ CHECK_OUT := build/checks
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/pastelle_sa.json"))["files"]))')
 MODEL_FILES := models/fakeram_256x128.v models/fakeram7_64x256.v models/fakeregfile_128x64.v models/icg_cell_model.v
 
-.PHONY: check-reset-x check-assertions check-targets check-targets-floorplan ci ci-signoff ci-early signoff signoff-block signoff-pair signoff-checks \
+.PHONY: check-reset-x check-assertions check-targets check-targets-floorplan ci ci-early signoff signoff-block signoff-pair signoff-checks \
   check-scan-shift check-scan-shift-bad check-vt-share check-clock-figures check-view-timing check-layout \
-  ci-mutants ci-lane-mutants ci-lane-signoff ci-lane-flow
+  ci-signoff-block ci-mutants-block ci-signoff-pair ci-coverage-pair ci-lane-block ci-lane-pair-bench ci-lane-pair-coverage ci-lane-flow
 
 # Four-state reset check, and the same run with an unknown chain input, which must fail
 check-reset-x:
@@ -147,10 +147,11 @@ check-view-timing:
 	@echo "view timing check: fails on an SS view with the setup of bc_in_data[5] raised by 25 ps"
 
 # CI: sign-off's source checks at both levels, the flow through the clock
-# tree with its checks, equivalence, and sign-off's early checks. Three lanes
-# run side by side on their own cores: the block's mutants, the other source
-# checks, and the flow with the checks on its results. Each step prints its
-# time. The pair's mutants run in make signoff, with its whole sign-off.
+# tree with its checks, equivalence, and sign-off's early checks. Four lanes
+# run side by side, each on its own share of the cores and each step timed.
+# The pair's bench and coverage each compile a model of two blocks, which
+# takes most of CI, so they have a lane each. The pair's mutants run in make
+# signoff, with its whole sign-off.
 CI_CPUS := $(shell nproc)
 CI_LANE_CPUS = $(shell python3 -c 'n = $(CI_CPUS); a = n * $(1) // 15; b = max(a, n * $(2) // 15 - 1); print(f"{a}-{b}")')
 CI_LANE_THREADS = $(shell python3 -c 'n = $(CI_CPUS); print(max(1, n * $(2) // 15 - n * $(1) // 15))')
@@ -158,12 +159,17 @@ EARLY_DEF ?= $(BUILD)/6_cts.def
 PAIR_SYNTH ?= $(PAIR_BUILD)/synth.v
 CI_OUT := build/signoff-ci
 
-ci-mutants:
+ci-signoff-block:
+	$(PIN) signoff run signoff/pastelle_sa.toml --only lock,design,bench,coverage -j $(THREADS) --out $(CI_OUT)/pastelle_sa
+
+ci-mutants-block:
 	$(PIN) signoff run signoff/pastelle_sa.toml --only mutants -j $(THREADS) --out $(CI_OUT)/pastelle_sa.mutants
 
-ci-signoff:
-	$(PIN) signoff run signoff/pastelle_sa.toml --only lock,design,bench,coverage -j $(THREADS) --out $(CI_OUT)/pastelle_sa
-	$(PIN) signoff run signoff/pastelle_pair.toml --only lock,design,bench,coverage -j $(THREADS) --out $(CI_OUT)/pastelle_pair
+ci-signoff-pair:
+	$(PIN) signoff run signoff/pastelle_pair.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/pastelle_pair
+
+ci-coverage-pair:
+	$(PIN) signoff run signoff/pastelle_pair.toml --only coverage -j $(THREADS) --out $(CI_OUT)/pastelle_pair.coverage
 
 ci-early: $(basename $(EARLY_DEF)).odb views pair-abstract pair-synth
 	$(PIN) signoff run signoff/pastelle_sa.toml --early $(EARLY_DEF) -j $(THREADS) --out $(CI_OUT)/pastelle_sa.early
@@ -174,25 +180,32 @@ ci-early: $(basename $(EARLY_DEF)).odb views pair-abstract pair-synth
 # database without depending on it.
 ci_lane = @for step in $(1); do \
 	  start=$$(date +%s); \
-	  $(MAKE) --no-print-directory -j1 $$step CPUS=$(2) THREADS=$(3) > build/ci-$$step.log 2>&1; status=$$?; \
+	  $(MAKE) --no-print-directory -j1 $$step CPUS=$(call CI_LANE_CPUS,$(2),$(3)) THREADS=$(call CI_LANE_THREADS,$(2),$(3)) \
+	    > build/ci-$$step.log 2>&1; status=$$?; \
 	  cat build/ci-$$step.log; \
 	  echo "CI step $$step: $$(( $$(date +%s) - start )) s, $$( [ $$status -eq 0 ] && echo pass || echo FAIL)"; \
 	  [ $$status -eq 0 ] || exit 1; \
 	done
 
-ci-lane-mutants:
-	$(call ci_lane,ci-mutants,$(call CI_LANE_CPUS,0,6),$(call CI_LANE_THREADS,0,6))
+# Lanes by fifteenths of the cores
+ci-lane-block:
+	$(call ci_lane,ci-mutants-block ci-signoff-block,0,5)
 
-ci-lane-signoff:
-	$(call ci_lane,ci-signoff,$(call CI_LANE_CPUS,6,9),$(call CI_LANE_THREADS,6,9))
+ci-lane-pair-bench:
+	$(call ci_lane,ci-signoff-pair,5,8)
+
+ci-lane-pair-coverage:
+	$(call ci_lane,ci-coverage-pair,8,11)
 
 ci-lane-flow:
-	$(call ci_lane,ci-flow check-targets check-reset-x check-assertions equiv ci-early,$(call CI_LANE_CPUS,9,15),$(call CI_LANE_THREADS,9,15))
+	$(call ci_lane,ci-flow check-targets check-reset-x check-assertions equiv ci-early,11,15)
+
+CI_LANES := ci-lane-block ci-lane-pair-bench ci-lane-pair-coverage ci-lane-flow
 
 ci:
 	@mkdir -p build
 	@start=$$(date +%s); \
-	  $(MAKE) --no-print-directory -k -j3 ci-lane-mutants ci-lane-signoff ci-lane-flow; status=$$?; \
+	  $(MAKE) --no-print-directory -k -j4 $(CI_LANES); status=$$?; \
 	  echo "CI total: $$(( $$(date +%s) - start )) s"; \
 	  [ $$status -eq 0 ] && echo "CI: every step passed" || { echo "CI: FAIL"; exit 1; }
 

@@ -39,6 +39,10 @@ IMAGE_SHRINK = magick $(1) -resize 600x -colors 16 $(2)
 # Four-state simulation for the project checks
 SIM_RUN = $(SIM_TOOL) sim
 
+# One module in two states from a random start, for a seed and a module name. The
+# module's own assertions are dropped, because their hold-off flag starts random too.
+SIM_RANDOM_START = --two-state=random:$(1) --two-state-module $(2) --two-state-no-assert
+
 # Cell models for netlist simulation, from the functions in the kit's Liberty
 CELL_MODELS = yosys -q -p 'read_liberty -ignore_miss_func $(1); write_verilog -noattr $(2)'
 

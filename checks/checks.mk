@@ -5,7 +5,7 @@ CHECK_OUT := build/checks
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/pastelle_sa.json"))["files"]))')
 MODEL_FILES := models/fakeram_256x128.v models/fakeram7_64x256.v models/fakeregfile_128x64.v models/icg_cell_model.v
 
-.PHONY: check-reset-x check-targets check-targets-floorplan ci ci-signoff ci-early signoff signoff-block signoff-pair signoff-checks \
+.PHONY: check-reset-x check-row-reset check-targets check-targets-floorplan ci ci-signoff ci-early signoff signoff-block signoff-pair signoff-checks \
   check-scan-shift check-scan-shift-bad check-vt-share check-clock-figures check-view-timing check-layout
 
 # Four-state reset check, and the same run with an unknown chain input, which must fail
@@ -18,6 +18,24 @@ check-reset-x:
 	  echo "reset check passed an unknown chain input"; exit 1; fi
 	@grep -q 'RESET X CHECK FAIL' $(CHECK_OUT)/reset_x_bad.log
 	@echo "reset check: pass, and fails on an unknown chain input"
+
+# Power-up reset of a row of eight from several random starts, and a run with a centroid
+# for instance 7 sent ten cycles before the release, which must fail
+ROW_SEEDS := 1 2 3 4
+ROW_RUN = $(PIN) $(SIM_RUN) -f $(CHECK_OUT)/row_reset.f --top pastelle_row_tb
+
+check-row-reset:
+	@mkdir -p $(CHECK_OUT)
+	printf '%s\n' $(RTL_FILES) $(MODEL_FILES) tb/pastelle_model.sv tb/pastelle_row_tb.sv > $(CHECK_OUT)/row_reset.f
+	@for seed in $(ROW_SEEDS); do \
+	  $(ROW_RUN) $(call SIM_RANDOM_START,$$seed,pastelle_sa) > $(CHECK_OUT)/row_reset_$$seed.log 2>&1 && \
+	    grep -q 'ROW RESET PASS' $(CHECK_OUT)/row_reset_$$seed.log || \
+	    { grep -E 'ROW RESET|rror' $(CHECK_OUT)/row_reset_$$seed.log; echo "row reset check: FAIL with seed $$seed"; exit 1; }; \
+	done
+	@if $(ROW_RUN) $(call SIM_RANDOM_START,1,pastelle_sa) +inject_cycle=22 > $(CHECK_OUT)/row_reset_bad.log 2>&1; then \
+	  echo "row reset check passed a centroid sent during the reset"; exit 1; fi
+	@grep -q 'ROW RESET FAIL unrequested result beat' $(CHECK_OUT)/row_reset_bad.log
+	@echo "row reset check: pass with seeds $(ROW_SEEDS), and fails on a centroid sent during the reset"
 
 # Floorplan and scan targets on the layout, and on a copy with one east pin moved
 TARGET_DEF ?= $(BUILD)/6_cts.def
@@ -138,7 +156,7 @@ ci-early: $(basename $(EARLY_DEF)).odb views pair-abstract pair-synth
 	signoff run signoff/pastelle_sa.toml --early $(EARLY_DEF) -j $(THREADS) --out build/signoff-ci/pastelle_sa.early
 	signoff run signoff/pastelle_pair.toml --early $(PAIR_SYNTH) -j $(THREADS) --out build/signoff-ci/pastelle_pair.early
 
-ci: ci-signoff check-reset-x ci-flow check-targets equiv ci-early
+ci: ci-signoff check-reset-x check-row-reset ci-flow check-targets equiv ci-early
 	@echo "CI: every step passed"
 
 # Sign-off: every level rebuilt to GDS and views, the sign-off command at each
@@ -151,7 +169,7 @@ signoff-pair: pair signoff-block
 	signoff run signoff/pastelle_pair.toml -j $(THREADS)
 
 signoff-checks: final views pair
-	$(MAKE) -k check-reset-x check-targets check-layout flat-timing flat-timing-bad
+	$(MAKE) -k check-reset-x check-row-reset check-targets check-layout flat-timing flat-timing-bad
 
 signoff:
 	$(MAKE) -k signoff-block signoff-pair signoff-checks

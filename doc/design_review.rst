@@ -130,8 +130,11 @@ edge and the split of the IR drop are close to their limits and are watched.
        cycles for a row of N and N + 4 ring_clk cycles for a ring of N, all
        instances together with idle inputs. One instance alone needs 8 and 4.
      - The reset derivation in *Pastelle-SA specification*, section "Minimum
-       lengths", and the reset runs. The array case rests on the derivation
-       alone, because no testbench holds eight instances.
+       lengths", the reset runs, and the row bench (``tb/pastelle_row_tb.sv``,
+       ``make check-row-reset``). It resets a row of eight from random starts
+       for exactly 3N + 8 clk and N + 4 ring_clk cycles, sees no unrequested
+       packet and no changed register, and then serves one centroid in each
+       instance against the model.
    * - C3
      - With minimum port delays of 0, the 8 ps hold uncertainty is the only
        allowance for clock skew between abutted instances. A clock 20 ps later

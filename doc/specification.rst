@@ -389,8 +389,9 @@ single-instance length on top gives each instance a full reset on a clean
 chain. A row of eight needs 32 clk cycles (30 ns), and a ring of 16 instances
 20 ring_clk cycles (80 ns). A common reset of 10 cycles, for example, would let
 random beats of the western instances reach instance 7, and one with valid 1,
-type 6 and ID 7 would be taken as a centroid. No testbench holds a full row,
-so the array case rests on this derivation and on the runs of pastelle_pair.
+type 6 and ID 7 would be taken as a centroid. The row bench
+(``make check-row-reset``) holds eight instances, starts them from random
+contents and resets them together for exactly these lengths.
 
 Hazards
 -------

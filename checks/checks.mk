@@ -5,7 +5,7 @@ CHECK_OUT := build/checks
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/pastelle_sa.json"))["files"]))')
 MODEL_FILES := models/fakeram_256x128.v models/fakeram7_64x256.v models/fakeregfile_128x64.v models/icg_cell_model.v
 
-.PHONY: check-reset-x check-assertions check-targets check-targets-floorplan ci ci-early signoff signoff-block signoff-pair signoff-checks \
+.PHONY: check-reset-x check-assertions check-row-reset check-targets check-targets-floorplan ci ci-early signoff signoff-block signoff-pair signoff-checks \
   check-scan-shift check-scan-shift-bad check-vt-share check-clock-figures check-view-timing check-layout \
   ci-signoff-block ci-mutants-block ci-signoff-pair ci-coverage-pair ci-lane-block ci-lane-pair-bench ci-lane-pair-coverage ci-lane-flow
 
@@ -33,6 +33,24 @@ check-assertions:
 	  echo "assertion check passed a second start to the fill unit"; exit 1; fi
 	@grep -q 'pastelle_fill.sv:[0-9]*: .*assertion failed' $(CHECK_OUT)/assertions_bad.log
 	@echo "assertions: silent after a legal start from random state, and fire on a second start to the fill unit"
+
+# Power-up reset of a row of eight from several random starts, and a run with a centroid
+# for instance 7 sent ten cycles before the release, which must fail
+ROW_SEEDS := 1 2 3 4
+ROW_RUN = $(PIN) $(SIM_RUN) -f $(CHECK_OUT)/row_reset.f --top pastelle_row_tb
+
+check-row-reset:
+	@mkdir -p $(CHECK_OUT)
+	printf '%s\n' $(RTL_FILES) $(MODEL_FILES) tb/pastelle_model.sv tb/pastelle_row_tb.sv > $(CHECK_OUT)/row_reset.f
+	@for seed in $(ROW_SEEDS); do \
+	  $(ROW_RUN) $(call SIM_RANDOM_START,$$seed,pastelle_sa) > $(CHECK_OUT)/row_reset_$$seed.log 2>&1 && \
+	    grep -q 'ROW RESET PASS' $(CHECK_OUT)/row_reset_$$seed.log || \
+	    { grep -E 'ROW RESET|rror' $(CHECK_OUT)/row_reset_$$seed.log; echo "row reset check: FAIL with seed $$seed"; exit 1; }; \
+	done
+	@if $(ROW_RUN) $(call SIM_RANDOM_START,1,pastelle_sa) +inject_cycle=22 > $(CHECK_OUT)/row_reset_bad.log 2>&1; then \
+	  echo "row reset check passed a centroid sent during the reset"; exit 1; fi
+	@grep -q 'ROW RESET FAIL unrequested result beat' $(CHECK_OUT)/row_reset_bad.log
+	@echo "row reset check: pass with seeds $(ROW_SEEDS), and fails on a centroid sent during the reset"
 
 # Floorplan and scan targets on the layout, and on a copy with one east pin moved
 TARGET_DEF ?= $(BUILD)/6_cts.def
@@ -198,7 +216,7 @@ ci-lane-pair-coverage:
 	$(call ci_lane,ci-coverage-pair,8,11)
 
 ci-lane-flow:
-	$(call ci_lane,ci-flow check-targets check-reset-x check-assertions equiv ci-early,11,15)
+	$(call ci_lane,ci-flow check-targets check-reset-x check-assertions check-row-reset equiv ci-early,11,15)
 
 CI_LANES := ci-lane-block ci-lane-pair-bench ci-lane-pair-coverage ci-lane-flow
 
@@ -222,7 +240,7 @@ signoff-pair: pair
 	$(PIN) signoff run signoff/pastelle_pair.toml $(SIGNOFF_RECORD) -j $(THREADS)
 
 signoff-checks: final views pair
-	$(MAKE) -k check-reset-x check-assertions check-targets check-layout flat-timing flat-timing-bad
+	$(MAKE) -k check-reset-x check-assertions check-row-reset check-targets check-layout flat-timing flat-timing-bad
 
 signoff:
 	@status=0; \

@@ -72,3 +72,6 @@ and the assertions fired before the reset reached the logic. Each unit now
 holds its assertions off until its synchronized reset has been seen low at a
 clock edge; after that every assertion is active as before. The change is
 simulation-only (it stands outside synthesis), so the netlists are unchanged.
+The row bench of record 024 then showed that from a random start the
+synchronized reset can be low at an edge at time 0 and high at the next, so
+the hold-off now waits until the reset has been low at two edges in a row.

@@ -46,9 +46,10 @@ $(HANDOFF)/sdc/shift.sdc: constraints/shift.sdc
 # Manifest
 # Its stamp changes with the files' content, the run and the commit, so an
 # unchanged hand-off keeps its manifest. A tree that git cannot read counts
-# as modified.
+# as modified. The records in runs/ are left out, since the flow redraws the
+# pictures and sign-off's --record writes runs/signoff.csv.
 HANDOFF_COMMIT = $(shell git rev-parse HEAD 2>/dev/null)
-HANDOFF_TREE = $(if $(shell git status --porcelain 2>&1),modified,clean)
+HANDOFF_TREE = $(if $(shell git status --porcelain -- . ':!runs' 2>&1),modified,clean)
 
 $(BUILD)/stamps/handoff: $(HANDOFF_FILES) force
 	$(call stamp,$(HANDOFF_FILES),$(RUN) $(HANDOFF_COMMIT) $(HANDOFF_TREE))

@@ -34,7 +34,9 @@ back-end RTL and is the first whole sign-off to pass. Record `013`_ declares
 the RTL freeze on that source. Run 015 rebuilt the block on the outline of
 record 013's changes after freeze, whose width lies on the 1.728 um track
 grid, and signs off. Record `020`_ gives the three attempts that made the
-equivalence job of CI conclusive.
+equivalence job of CI conclusive, record `024`_ the bench runs that catch the
+last block mutant and two of the pair's and the row-of-eight reset bench, and
+record `017`_ the time of CI before and after its steps ran in lanes.
 
 The pair's runs build ``pastelle_pair`` on the block's latest run. Edge slack
 is the worst over every path from ``u_west`` into ``u_east`` in the flat run,
@@ -62,6 +64,8 @@ run    record      block run   edge setup  edge hold FF  drop VSS      markers
 .. _013: 013-rtl-freeze.rst
 .. _015: 015-outline-on-track-grid.rst
 .. _016: 016-pair-on-track-grid.rst
+.. _017: 017-ci-time.rst
 .. _020: 020-equivalence.rst
+.. _024: 024-bench-additions.rst
 .. _010: 010-pair-layout.rst
 .. _011: 011-pair-flat-timing.rst

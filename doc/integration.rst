@@ -296,12 +296,13 @@ mean this for the chip:
 - Extraction stops at a port that lies inside an instance pin, so the
   pair's 424 port nets carry no parasitics. An abutted net has no wire of
   its own, and the block's SPEF covers it up to the pin.
-- The pair has no row in ``runs/signoff.csv`` until a whole run passes with
-  ``--record``. This changes nothing for the chip.
-- The equivalence job of CI gives no answer within its budget. Sign-off's
-  own equiv and rtl checks prove the handed-off netlist against the
-  synthesized one and the RTL, but 1,070 of 44,462 compare points (the
-  ball-query products) rest on 20,000 random cycles (run 015).
+
+Two weaker points stand outside the pending list. Sign-off's rtl check proves
+the netlist against the RTL, but 1,070 of its 44,462 compare points (the
+ball-query products) rest on 20,000 random cycles (run 015). The equivalence
+job of CI passes with the RTL's unknown values taken as free, so at the 13
+places where the RTL reads past the end of an array the netlist may give any
+value (record 020).
 
 The DRC deck covers part of each die only, as sign-off draws its windows.
 The rules it judges showed no marker on 65 of the block's 325 windows

@@ -12,7 +12,8 @@ We check the array on ``pastelle_pair``, two abutted instances ``u_west``
 (ID 0) and ``u_east`` (ID 1) with the north wiring, the chip grid and the
 bumps that a row needs. Block figures on this page come from the block's
 run 015 and pair figures from the pair's run 016, both on the released
-outline.
+outline. The release run 018 rebuilt both from a clean checkout and gave the
+same layout figures; the chip grid's drop is its own.
 
 Outline and abutment
 --------------------
@@ -180,14 +181,14 @@ sources.
 
 Of the 3% static drop allowed on each rail, 1% is spent inside the block and
 2% in the chip grid, up to the block's M7 pins. The pair's sign-off takes
-53 mW for each instance and draws it at one point in the middle of the
+53.1 mW for each instance and draws it at one point in the middle of the
 instance's supply pins, which puts its figures on the safe side.
 
 =========================  ======  ======  =====  =======
 static drop                VDD     VSS     limit  run
 =========================  ======  ======  =====  =======
 inside the block           0.86%   0.83%   1%     015
-chip grid of the pair      0.98%   1.37%   2%     016
+chip grid of the pair      0.98%   1.38%   2%     018
 =========================  ======  ======  =====  =======
 
 Sign-off puts the block's power at 53.1 mW at TT on the workload bench

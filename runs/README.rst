@@ -23,6 +23,7 @@ run    record      stage       setup WNS   TNS       hold WNS  overflow  markers
 009    `006`_      sign-off    +34.3 ps    0         +8.2 ps   0         0        18,176 um² (60%)
 012    `012`_      sign-off    +43.5 ps    0         +8.0 ps   0         0        18,217 um² (60%)
 015    `015`_      sign-off    +43.0 ps    0         +8.3 ps   0         0        18,104 um² (60%)
+018    `018`_      sign-off    +43.0 ps    0         +8.3 ps   0         0        18,104 um² (60%)
 =====  ==========  ==========  ==========  ========  ========  ========  =======  ================
 
 Run 001 gives synthesis's own timing with ideal clocks. Run 003 stitched the
@@ -36,14 +37,17 @@ record 013's changes after freeze, whose width lies on the 1.728 um track
 grid, and signs off. Record `020`_ gives the three attempts that made the
 equivalence job of CI conclusive, record `024`_ the bench runs that catch the
 last block mutant and two of the pair's and the row-of-eight reset bench, and
-record `017`_ the time of CI before and after its steps ran in lanes.
+record `017`_ the time of CI before and after its steps ran in lanes. Run
+018 is release 1.0: ``make signoff`` from a clean checkout of commit
+``e4381e4``, with the same layout as run 015.
 
 The pair's runs build ``pastelle_pair`` on the block's latest run. Edge slack
 is the worst over every path from ``u_west`` into ``u_east`` in the flat run,
 with 30 ps of skew either way, and the drop is sign-off's, for the chip grid.
 Run 011 took three bump points on each strap and run 014 the pair's own
 abstract with openings over the north pins. Run 016 is the pair on run 015's
-block, with no DRC marker.
+block, with no DRC marker, and run 018 the release's rebuild of it, with each
+block at its own sign-off power of 53.1 mW.
 
 =====  ==========  ==========  ==========  ============  ============  =======
 run    record      block run   edge setup  edge hold FF  drop VSS      markers
@@ -52,6 +56,7 @@ run    record      block run   edge setup  edge hold FF  drop VSS      markers
 011    `011`_      009         +420.6 ps   +59.4 ps      1.44%         0
 014    `011`_      012         +427.4 ps   +53.2 ps      1.44%         0
 016    `016`_      015         +409.5 ps   +54.4 ps      1.37%         0
+018    `018`_      018         +409.5 ps   +54.4 ps      1.38%         0
 =====  ==========  ==========  ==========  ============  ============  =======
 
 .. _001: 001-first-synthesis.rst
@@ -65,6 +70,7 @@ run    record      block run   edge setup  edge hold FF  drop VSS      markers
 .. _015: 015-outline-on-track-grid.rst
 .. _016: 016-pair-on-track-grid.rst
 .. _017: 017-ci-time.rst
+.. _018: 018-release-1.0.rst
 .. _020: 020-equivalence.rst
 .. _024: 024-bench-additions.rst
 .. _010: 010-pair-layout.rst

@@ -1,19 +1,34 @@
 name,figure,value
+pastelle_pair,bench_cycles,48522
+pastelle_pair,bench_mac_columns,32
+pastelle_pair,cell_area_um2,1.3122
+pastelle_pair,core_area_um2,940.585
+pastelle_pair,die_area_um2,63059.5
+pastelle_pair,excepted_endpoints,8
+pastelle_pair,exceptions,4
+pastelle_pair,hold_slack_ns,-0.20123
+pastelle_pair,max_delays_ns,0.9375
+pastelle_pair,period_ns,0.9375
+pastelle_pair,power_mw,106.219
+pastelle_pair,setup_slack_ns,-0.128842
+pastelle_pair,synth_cells,2
+pastelle_pair,timed_endpoints,1280
+pastelle_pair,wire_length_um,639.691
 pastelle_sa,bench_centroid_cycles,2856
 pastelle_sa,bench_cycles,30424
 pastelle_sa,bench_mac_columns,32
 pastelle_sa,bench_tile_load_cycles,705
-pastelle_sa,cell_area_um2,9054.46
+pastelle_sa,cell_area_um2,8941.05
 pastelle_sa,centroid_cycles_at_32_columns,2856
-pastelle_sa,core_area_um2,30317.1
-pastelle_sa,die_area_um2,31119.6
+pastelle_sa,core_area_um2,30104.3
+pastelle_sa,die_area_um2,30958.7
 pastelle_sa,excepted_endpoints,1176
 pastelle_sa,exceptions,12
-pastelle_sa,hold_slack_ns,0.008034
+pastelle_sa,hold_slack_ns,0.008277
 pastelle_sa,max_delays_ns,0.9375
 pastelle_sa,period_ns,0.9375
-pastelle_sa,power_mw,53.0785
-pastelle_sa,setup_slack_ns,0.043545
+pastelle_sa,power_mw,53.0722
+pastelle_sa,setup_slack_ns,0.042981
 pastelle_sa,synth_cells,40172
 pastelle_sa,timed_endpoints,60951
-pastelle_sa,wire_length_um,452376
+pastelle_sa,wire_length_um,460900

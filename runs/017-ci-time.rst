@@ -54,6 +54,28 @@ ci-early               4      301 s     11-14
 total                         1,001 s
 =====================  =====  ========  ========================
 
+``.ci/run`` on commit ``8fd1047`` (the release's records on top of
+``b6fdb4d``'s design and checks), again in a fresh clone with an empty HOME
+and with nothing else on the machine, passed in 852 s (14 minutes; 855 s with
+the package step):
+
+=====================  =====  ========
+step                   lane   time
+=====================  =====  ========
+ci-mutants-block       1      153 s
+ci-signoff-block       1      70 s
+ci-signoff-pair        2      783 s
+ci-coverage-pair       3      850 s
+ci-flow                4      28 s
+check-targets          4      30 s
+check-reset-x          4      1 s
+check-assertions       4      1 s
+check-row-reset        4      4 s
+equiv                  4      135 s
+ci-early               4      255 s
+total                         852 s
+=====================  =====  ========
+
 The pair's two compiles now set the total. The lanes take fifteenths of
 ``nproc``, so on a machine with fewer cores every lane gets at least one and
 the total grows.

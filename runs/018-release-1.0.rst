@@ -116,7 +116,8 @@ CI
 --
 
 ``.ci/run`` passed in 1,001 s on commit ``b6fdb4d``, whose design and
-checks are those of the release (record 017 gives the step times). The two
+checks are those of the release, and in 852 s on ``8fd1047``, this record's
+first commit (record 017 gives the step times). The two
 commits between it and the release add record 017 and drop the pair's record
 row from ``signoff/pending``, neither of which CI reads.
 

@@ -41,6 +41,10 @@ for cell in merged.each_cell():
         print(f"error: cell {cell.name} is placed nowhere")
         errors += 1
 
-merged.write(out)  # noqa: F821
+# No time stamps, so the same layout always gives the same bytes
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+merged.write(out, save_options)  # noqa: F821
 print(f"wrote {out} with {merged.cells()} cells")  # noqa: F821
 sys.exit(1 if errors else 0)

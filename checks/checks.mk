@@ -34,8 +34,9 @@ check-assertions:
 	@grep -q 'pastelle_fill.sv:[0-9]*: .*assertion failed' $(CHECK_OUT)/assertions_bad.log
 	@echo "assertions: silent after a legal start from random state, and fire on a second start to the fill unit"
 
-# Power-up reset of a row of eight from several random starts, and a run with a centroid
-# for instance 7 sent ten cycles before the release, which must fail
+# Power-up reset of a row of eight from several random starts, of the chip's
+# ring of sixteen from one, and a run with a centroid for instance 7 sent ten
+# cycles before the release, which must fail
 ROW_SEEDS := 1 2 3 4
 ROW_RUN = $(PIN) $(SIM_RUN) -f $(CHECK_OUT)/row_reset.f --top pastelle_row_tb
 
@@ -47,10 +48,14 @@ check-row-reset:
 	    grep -q 'ROW RESET PASS' $(CHECK_OUT)/row_reset_$$seed.log || \
 	    { grep -E 'ROW RESET|rror' $(CHECK_OUT)/row_reset_$$seed.log; echo "row reset check: FAIL with seed $$seed"; exit 1; }; \
 	done
+	$(ROW_RUN) -G INSTANCES=16 $(call SIM_RANDOM_START,1,pastelle_sa) > $(CHECK_OUT)/row_reset_16.log 2>&1 && \
+	  grep -q 'ROW RESET PASS' $(CHECK_OUT)/row_reset_16.log || \
+	  { grep -E 'ROW RESET|rror' $(CHECK_OUT)/row_reset_16.log; echo "row reset check: FAIL with a ring of 16"; exit 1; }
+	@grep -E 'low for|left the east end' $(CHECK_OUT)/row_reset_16.log
 	@if $(ROW_RUN) $(call SIM_RANDOM_START,1,pastelle_sa) +inject_cycle=22 > $(CHECK_OUT)/row_reset_bad.log 2>&1; then \
 	  echo "row reset check passed a centroid sent during the reset"; exit 1; fi
 	@grep -q 'ROW RESET FAIL unrequested result beat' $(CHECK_OUT)/row_reset_bad.log
-	@echo "row reset check: pass with seeds $(ROW_SEEDS), and fails on a centroid sent during the reset"
+	@echo "row reset check: pass with seeds $(ROW_SEEDS) at 8 instances and seed 1 at 16, and fails on a centroid sent during the reset"
 
 # Floorplan and scan targets on the layout, and on a copy with one east pin moved
 TARGET_DEF ?= $(BUILD)/6_cts.def

@@ -5,7 +5,7 @@ CHECK_OUT := build/checks
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/pastelle_sa.json"))["files"]))')
 MODEL_FILES := models/fakeram_256x128.v models/fakeram7_64x256.v models/fakeregfile_128x64.v models/icg_cell_model.v
 
-.PHONY: check-reset-x check-assertions check-row-reset check-targets check-targets-floorplan ci ci-early signoff signoff-block signoff-pair signoff-checks \
+.PHONY: check-reset-x check-assertions check-row-reset check-activity check-targets check-targets-floorplan ci ci-early signoff signoff-block signoff-pair signoff-checks \
   check-scan-shift check-scan-shift-bad check-vt-share check-clock-figures check-view-timing check-layout \
   ci-signoff-block ci-mutants-block ci-signoff-pair ci-coverage-pair ci-lane-block ci-lane-pair-bench ci-lane-pair-coverage ci-lane-flow
 
@@ -51,6 +51,41 @@ check-row-reset:
 	  echo "row reset check passed a centroid sent during the reset"; exit 1; fi
 	@grep -q 'ROW RESET FAIL unrequested result beat' $(CHECK_OUT)/row_reset_bad.log
 	@echo "row reset check: pass with seeds $(ROW_SEEDS), and fails on a centroid sent during the reset"
+
+# SRAM and accumulator activity of both instances in two runs of the pair
+# bench, then the workload run on copies of the RTL with each of the pair's
+# three surviving mutants put in, which must fail with its own line
+ACTIVITY_OUT := $(CHECK_OUT)/activity
+ACTIVITY_RUNS := workload basic
+PAIR_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ACTIVITY_RUN = $(PIN) $(SIM_RUN) --threads $(THREADS) --top pastelle_pair_tb
+ACTIVITY_UNIT := pastelle_pair_tb.dut.u_west
+
+# Bad input $(1): sed script tests/cases/stuck_$(1).sed on rtl/$(2).sv, which
+# must print the FAIL line of enable $(3) in idle cycles
+activity_bad = \
+	rm -rf $(ACTIVITY_OUT)/$(1) && mkdir -p $(ACTIVITY_OUT)/$(1)/rtl && cp rtl/*.sv $(ACTIVITY_OUT)/$(1)/rtl/ && \
+	sed -f tests/cases/stuck_$(1).sed rtl/$(2).sv > $(ACTIVITY_OUT)/$(1)/rtl/$(2).sv && \
+	! cmp -s rtl/$(2).sv $(ACTIVITY_OUT)/$(1)/rtl/$(2).sv || { echo "check-activity: stuck_$(1).sed changed nothing"; exit 1; }; \
+	sed 's|^rtl/|$(ACTIVITY_OUT)/$(1)/rtl/|' $(ACTIVITY_OUT)/files.f > $(ACTIVITY_OUT)/$(1)/files.f; \
+	$(ACTIVITY_RUN) -f $(ACTIVITY_OUT)/$(1)/files.f +test=workload > $(ACTIVITY_OUT)/$(1).log 2>&1; \
+	grep 'ACTIVITY FAIL $(ACTIVITY_UNIT) $(3) cycles while idle: [1-9][0-9]*, expected 0' $(ACTIVITY_OUT)/$(1).log || \
+	  { echo "activity check passed $(1) stuck at 1"; exit 1; }
+
+check-activity:
+	@mkdir -p $(ACTIVITY_OUT)
+	printf '%s\n' $(PAIR_RTL_FILES) $(MODEL_FILES) tb/pastelle_model.sv tb/pastelle_pair_tb.sv tb/pastelle_activity_checks.sv > $(ACTIVITY_OUT)/files.f
+	@for run in $(ACTIVITY_RUNS); do \
+	  $(ACTIVITY_RUN) -f $(ACTIVITY_OUT)/files.f +test=$$run > $(ACTIVITY_OUT)/$$run.log 2>&1 || \
+	    { grep -E 'ACTIVITY|BENCH|rror' $(ACTIVITY_OUT)/$$run.log; echo "activity check: FAIL in run $$run"; exit 1; }; \
+	  grep -E '^ACTIVITY' $(ACTIVITY_OUT)/$$run.log; \
+	  grep -q 'BENCH PASS' $(ACTIVITY_OUT)/$$run.log && test $$(grep -c '^ACTIVITY PASS' $(ACTIVITY_OUT)/$$run.log) -eq 2 && \
+	    ! grep -q 'ACTIVITY FAIL' $(ACTIVITY_OUT)/$$run.log || { echo "activity check: FAIL in run $$run"; exit 1; }; \
+	done
+	@$(call activity_bad,fetch_valid,pastelle_mac_array,accumulator enable)
+	@$(call activity_bad,weight_enable,pastelle_mlp,weight RAM 1 read)
+	@$(call activity_bad,index_write,pastelle_fill,index RF write)
+	@echo "activity check: pass in runs $(ACTIVITY_RUNS), and fails on fetch_valid, the scale 1 weight RAM enable and index_write stuck at 1"
 
 # Floorplan and scan targets on the layout, and on a copy with one east pin moved
 TARGET_DEF ?= $(BUILD)/6_cts.def
@@ -240,7 +275,7 @@ signoff-pair: pair
 	$(PIN) signoff run signoff/pastelle_pair.toml $(SIGNOFF_RECORD) -j $(THREADS)
 
 signoff-checks: final views pair
-	$(MAKE) -k check-reset-x check-assertions check-row-reset check-targets check-layout flat-timing flat-timing-bad
+	$(MAKE) -k check-reset-x check-assertions check-row-reset check-activity check-targets check-layout flat-timing flat-timing-bad
 
 signoff:
 	@status=0; \

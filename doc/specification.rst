@@ -254,6 +254,83 @@ stretched by at most one cycle for each of the 56 neighbours of the centroid in
 the MLP, to 312 cycles, far below the 2,856 cycles that the MLP spends on that
 centroid.
 
+Memory and accumulator activity
+-------------------------------
+
+Each SRAM and the accumulators are enabled only in the cycles in which a unit
+reads or writes them, so that their power follows the work. A single-port RAM
+has its chip enable high in exactly its read and write cycles, and its write
+enable in the write cycles alone. The index RF has a read enable and a write
+enable of its own. The accumulators of all columns share one clock gate, which
+is enabled three cycles after a weight row is issued, when the products of
+that row arrive. Each enabled cycle adds one product to each accumulator,
+starting from the bias on the first row of a pass, and the hold registers load
+one cycle after the last row of the pass.
+
+The counts follow from the schedule above and from the tile format in
+*Pastelle-SA interface*, section "Broadcast chain". A tile of P points arrives
+as G = ceil(P/8) groups, each of three coordinate beats and eight feature
+beats, and a centroid with effective K values k0, k1 and k2 has
+K = k0 + k1 + k2 neighbours. With 32 columns each neighbour takes 19 + 32 = 51
+weight rows. A read that loses its RAM to a tile write or to the gather is
+repeated and does not enable the RAM, so only granted reads count.
+
+==================  ========================================  ==============  ===================  ===================
+memory              enabled in                                per tile load   per centroid         pair bench workload
+==================  ========================================  ==============  ===================  ===================
+coordinate RAM      tile writes, 4 words per group,           4G writes       ceil(P/2) + K reads  256 writes,
+                    ball query reads, one word a cycle,                                            312 reads
+                    gather reads, one word per neighbour
+feature RAM 0, 1    tile writes, one word per feature beat    4G writes each  K reads, over both   256 writes each,
+                    of the RAM's parity, gather reads, one                                         56 reads
+                    word per neighbour
+index RF            fill writes, the slot's 8 words after     none            8 writes, K reads    8 writes, 56 reads
+                    the scan, gather reads, one word per
+                    neighbour
+weight RAM s        MAC reads, one row a cycle while scale s  none            51 x ks + 12 reads   420, 828 and 1,644
+                    runs, 12 preload reads, writes during a                                        reads
+                    weight load
+accumulators        three cycles after each issued row        none            51 x K cycles,       2,856 cycles,
+                                                                              2 x K hold loads     112 hold loads
+==================  ========================================  ==============  ===================  ===================
+
+The pair bench's workload run (``+test=workload``) loads a tile of P = 512
+points (G = 64) into each instance and sends each 8 centroids with k = 8, 16
+and 32 (K = 56), then 4 more, with k = 3, 11 and 31 in the west and the
+maximum group sizes in the east. Its basic run (``+test=basic``) uses tiles of
+64 and 40 points and k between 1 and 3. Both run on 32 columns. With 16
+columns the weight reads of the MAC, the accumulator cycles and the hold loads
+double.
+
+Each centroid reads each weight RAM 12 times for the preload, also the last
+one before idle, because the preload of scale 0 for the next centroid runs
+during the last neighbour of scale 2. With centroids back to back the weight
+RAM of the running scale and the accumulators are therefore enabled in all
+2,856 cycles of a centroid, and the other two weight RAMs only for their 12
+preload rows.
+
+A weight load of R rows writes R rows into the RAM of the selected scale, one
+in the cycle after each high half arrives, and no other RAM. Each weight write
+restarts the preload of scale 0, which reads row 51 of weight RAM 0 in every
+cycle between two writes and then all 12 rows after the last one. A load of R
+rows sent back to back thus also costs up to R + 11 reads of weight RAM 0 (74
+for the loads of 63 rows in the bench), of which only the last 12 are kept.
+After a reset the preload reads the 12 rows of scale 0 once.
+
+The block is idle in a cycle when, in that cycle and the four before it, its
+synchronized reset is high, the broadcast port takes no tile or weight beat,
+the centroid table is empty, the ball query, the fill counters and the gather
+are in their idle states with the neighbour queue empty, the MLP sequencer has
+no layer running or waiting, and the parameter registers hold their scale with
+no preload running. The four cycles cover the longest delay from a unit's
+state to an enable, the hold load one cycle after the accumulation of the last
+row. In an idle cycle no chip enable, write enable, read enable, accumulator
+enable or hold load may be high.
+
+The activity check (``make check-activity``) counts these enables in both
+instances of the pair bench for each tile load, weight load and centroid of
+the workload and basic runs, and holds the idle cycles to the rule above.
+
 Floorplan and clocking
 ----------------------
 

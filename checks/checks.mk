@@ -256,7 +256,7 @@ ci-lane-pair-coverage:
 	$(call ci_lane,ci-coverage-pair,8,11)
 
 ci-lane-flow:
-	$(call ci_lane,ci-flow check-targets check-reset-x check-assertions check-row-reset equiv ci-early,11,15)
+	$(call ci_lane,ci-flow check-targets check-reset-x check-assertions check-row-reset check-activity equiv ci-early,11,15)
 
 CI_LANES := ci-lane-block ci-lane-pair-bench ci-lane-pair-coverage ci-lane-flow
 

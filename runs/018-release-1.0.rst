@@ -1,7 +1,7 @@
 018: release 1.0
 ================
 
-Release 1.0 is commit ``e4381e4`` (tag ``v1.0``). In a fresh clone of it,
+Release 1.0 is commit ``e4381e4``. In a fresh clone of it,
 with an empty build folder, ``make signoff`` ran once as one command in 77
 minutes on 8 cores: the block's flow to GDS and views (2 minutes), its whole
 sign-off with ``--record`` (21 minutes), the pair's flow (under a minute),

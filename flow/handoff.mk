@@ -3,7 +3,7 @@
 HANDOFF := build/handoff
 HANDOFF_NAMES := $(DESIGN).gds $(DESIGN).v $(DESIGN).lef \
   $(foreach corner,ss tt ff,$(DESIGN)_$(corner).lib $(DESIGN)_$(corner).spef) \
-  sdc/func.sdc sdc/shift.sdc sdc/common.sdc
+  sdc/func.sdc sdc/shift.sdc
 HANDOFF_FILES := $(addprefix $(HANDOFF)/,$(HANDOFF_NAMES))
 
 .PHONY: handoff
@@ -36,12 +36,24 @@ $(HANDOFF)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.lib
 $(HANDOFF)/$(DESIGN)_%.spef: $(VIEWS)/$(DESIGN)_%.lib
 	$(call collect,$(VIEWS)/$(DESIGN)_$*.spef)
 
-# Constraints by mode, with the shared file as the views read it
-$(HANDOFF)/sdc/func.sdc $(HANDOFF)/sdc/common.sdc: $(HANDOFF)/sdc/%: $(VIEWS)/sdc/func.sdc
-	$(call collect,$(VIEWS)/sdc/$*)
+# Constraints by mode, written by the timer from the routed block with the
+# extracted SS and FF parasitics, so that each port delay names its reference
+# register
+HANDOFF_SDC_SPEFS := $(VIEWS)/$(DESIGN)_ss.spef $(VIEWS)/$(DESIGN)_ff.spef
 
-$(HANDOFF)/sdc/shift.sdc: constraints/shift.sdc
-	$(call collect,$<)
+$(BUILD)/stamps/handoff_sdc_%: $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib force
+	$(call stamp,$(BUILD)/8_final.odb $(HANDOFF_SDC_SPEFS) constraints/$*.sdc $(FUNC_SDC) flow/handoff_sdc.tcl \
+	  scripts/finish_sdc.tcl $(LIBRARY) tools/tools.mk,$(PNR_VERSION) $*)
+
+.SECONDARY: $(BUILD)/stamps/handoff_sdc_func $(BUILD)/stamps/handoff_sdc_shift
+
+$(HANDOFF)/sdc/%.sdc: $(BUILD)/stamps/handoff_sdc_%
+	@mkdir -p $(@D) $(BUILD)/sdc
+	STAGE_INPUT=$(BUILD)/8_final.odb STAGE_OUTPUT=$(BUILD)/sdc/$*.sdc STAGE_SDC=constraints/$*.sdc STAGE_CORNERS="slow fast" \
+	  STAGE_SPEFS="slow $(VIEWS)/$(DESIGN)_ss.spef fast $(VIEWS)/$(DESIGN)_ff.spef" \
+	  $(PNR_RUN) flow/handoff_sdc.tcl > $(LOGS)/10_handoff_sdc_$*.log 2>&1 || { tail -20 $(LOGS)/10_handoff_sdc_$*.log; exit 1; }
+	$(call unmatched,$(LOGS)/10_handoff_sdc_$*.log,$(PNR_UNMATCHED))
+	tclsh scripts/finish_sdc.tcl $(BUILD)/sdc/$*.sdc constraints/$*.sdc > $@
 
 # Manifest
 # Its stamp changes with the files' content, the run and the commit, so an

@@ -6,7 +6,7 @@ HANDOFF_NAMES := $(DESIGN).gds $(DESIGN).v $(DESIGN).lef \
   sdc/func.sdc sdc/shift.sdc
 HANDOFF_FILES := $(addprefix $(HANDOFF)/,$(HANDOFF_NAMES))
 
-.PHONY: handoff
+.PHONY: handoff check-handoff-sdc-bad
 
 handoff: $(HANDOFF)/manifest.txt
 
@@ -38,12 +38,12 @@ $(HANDOFF)/$(DESIGN)_%.spef: $(VIEWS)/$(DESIGN)_%.lib
 
 # Constraints by mode, written by the timer from the routed block with the
 # extracted SS and FF parasitics, so that each port delay names its reference
-# register
+# register, and checked to need no other file
 HANDOFF_SDC_SPEFS := $(VIEWS)/$(DESIGN)_ss.spef $(VIEWS)/$(DESIGN)_ff.spef
 
 $(BUILD)/stamps/handoff_sdc_%: $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib force
 	$(call stamp,$(BUILD)/8_final.odb $(HANDOFF_SDC_SPEFS) constraints/$*.sdc $(FUNC_SDC) flow/handoff_sdc.tcl \
-	  scripts/finish_sdc.tcl $(LIBRARY) tools/tools.mk,$(PNR_VERSION) $*)
+	  scripts/finish_sdc.tcl checks/sdc_standalone.tcl $(LIBRARY) tools/tools.mk,$(PNR_VERSION) $*)
 
 .SECONDARY: $(BUILD)/stamps/handoff_sdc_func $(BUILD)/stamps/handoff_sdc_shift
 
@@ -54,6 +54,16 @@ $(HANDOFF)/sdc/%.sdc: $(BUILD)/stamps/handoff_sdc_%
 	  $(PNR_RUN) flow/handoff_sdc.tcl > $(LOGS)/10_handoff_sdc_$*.log 2>&1 || { tail -20 $(LOGS)/10_handoff_sdc_$*.log; exit 1; }
 	$(call unmatched,$(LOGS)/10_handoff_sdc_$*.log,$(PNR_UNMATCHED))
 	tclsh scripts/finish_sdc.tcl $(BUILD)/sdc/$*.sdc constraints/$*.sdc > $@
+	tclsh checks/sdc_standalone.tcl $@
+
+# The same check on an SDC that sources other files, which must fail
+check-handoff-sdc-bad:
+	@mkdir -p $(CHECK_OUT)
+	@if tclsh checks/sdc_standalone.tcl tests/cases/handoff_sdc_source.sdc > $(CHECK_OUT)/sdc_standalone_bad.log 2>&1; then \
+	  cat $(CHECK_OUT)/sdc_standalone_bad.log; echo "stand-alone SDC check passed an SDC with source lines"; exit 1; fi
+	@cat $(CHECK_OUT)/sdc_standalone_bad.log
+	@grep -q 'source is no SDC command: source /opt/signoff/sdc.tcl' $(CHECK_OUT)/sdc_standalone_bad.log
+	@echo "stand-alone SDC check: fails on an SDC that sources the shared constraints and sign-off's procedure"
 
 # Manifest
 # Its stamp changes with the files' content, the run and the commit, so an

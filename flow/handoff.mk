@@ -41,6 +41,9 @@ $(HANDOFF)/$(DESIGN)_%.spef: $(VIEWS)/$(DESIGN)_%.lib
 # register, and checked to need no other file
 HANDOFF_SDC_SPEFS := $(VIEWS)/$(DESIGN)_ss.spef $(VIEWS)/$(DESIGN)_ff.spef
 
+# In shift mode the reference registers move off the clock gates
+handoff_moves = $(if $(filter shift,$(1)),$(2)$(BUILD)/sdc/$(1)_references.txt)
+
 $(BUILD)/stamps/handoff_sdc_%: $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib force
 	$(call stamp,$(BUILD)/8_final.odb $(HANDOFF_SDC_SPEFS) constraints/$*.sdc $(FUNC_SDC) flow/handoff_sdc.tcl \
 	  scripts/finish_sdc.tcl checks/sdc_standalone.tcl $(LIBRARY) tools/tools.mk,$(PNR_VERSION) $*)
@@ -50,10 +53,10 @@ $(BUILD)/stamps/handoff_sdc_%: $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.l
 $(HANDOFF)/sdc/%.sdc: $(BUILD)/stamps/handoff_sdc_%
 	@mkdir -p $(@D) $(BUILD)/sdc
 	STAGE_INPUT=$(BUILD)/8_final.odb STAGE_OUTPUT=$(BUILD)/sdc/$*.sdc STAGE_SDC=constraints/$*.sdc STAGE_CORNERS="slow fast" \
-	  STAGE_SPEFS="slow $(VIEWS)/$(DESIGN)_ss.spef fast $(VIEWS)/$(DESIGN)_ff.spef" \
+	  STAGE_SPEFS="slow $(VIEWS)/$(DESIGN)_ss.spef fast $(VIEWS)/$(DESIGN)_ff.spef" $(call handoff_moves,$*,STAGE_REFERENCE_MAP=) \
 	  $(PNR_RUN) flow/handoff_sdc.tcl > $(LOGS)/10_handoff_sdc_$*.log 2>&1 || { tail -20 $(LOGS)/10_handoff_sdc_$*.log; exit 1; }
 	$(call unmatched,$(LOGS)/10_handoff_sdc_$*.log,$(PNR_UNMATCHED))
-	tclsh scripts/finish_sdc.tcl $(BUILD)/sdc/$*.sdc constraints/$*.sdc > $@
+	tclsh scripts/finish_sdc.tcl $(BUILD)/sdc/$*.sdc constraints/$*.sdc $(call handoff_moves,$*) > $@
 	tclsh checks/sdc_standalone.tcl $@
 
 # The same check on an SDC that sources other files, which must fail

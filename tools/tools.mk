@@ -51,3 +51,6 @@ SIM_NETLIST_RUN = $(SIM_RUN) --timescale 1ns/1ps --threads $(THREADS)
 # Synthesis of the pair around the hardened block
 PAIR_SYNTH_SCRIPT := tools/synth_pair.tcl
 PAIR_SYNTH_RUN = $(PIN) $(SYNTH_TOOL) $(PAIR_SYNTH_SCRIPT)
+
+# Static timing from a netlist, for the hand-off check
+STA_RUN = $(PIN) sta -no_splash -no_init -threads $(THREADS) -exit

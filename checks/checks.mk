@@ -6,7 +6,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 MODEL_FILES := models/fakeram_256x128.v models/fakeram7_64x256.v models/fakeregfile_128x64.v models/icg_cell_model.v
 
 .PHONY: check-reset-x check-assertions check-row-reset check-targets check-targets-floorplan ci ci-early signoff signoff-block signoff-pair signoff-checks \
-  check-scan-shift check-scan-shift-bad check-vt-share check-clock-figures check-view-timing check-layout \
+  check-scan-shift check-scan-shift-bad check-vt-share check-clock-figures check-view-timing check-layout check-handoff-timing check-handoff-timing-bad \
   ci-signoff-block ci-mutants-block ci-signoff-pair ci-coverage-pair ci-lane-block ci-lane-pair-bench ci-lane-pair-coverage ci-lane-flow
 
 # Four-state reset check, and the same run with an unknown chain input, which must fail
@@ -164,6 +164,54 @@ check-view-timing:
 	@grep -q 'FAULT bc_in_data\[5\] setup_rise' $(CHECK_OUT)/view_timing_bad.log
 	@echo "view timing check: fails on an SS view with the setup of bc_in_data[5] raised by 25 ps"
 
+# Timing of the routed block from the hand-off folder alone against the
+# project's constraints on the same netlist and SPEF, at SS and FF in both
+# modes, and then the func SDC with the setup delay of bc_in_data[5] 5 ps
+# later against the project's figures at SS.
+# Each tool times both SDCs, the timer on the hand-off netlist and the layout
+# tool on the routed database, since the two tools' own figures differ.
+HANDOFF_TIMING_OUT := $(CHECK_OUT)/handoff_timing
+HANDOFF_TIMING_FILES = $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_ss.spef $(HANDOFF)/$(DESIGN)_ff.spef $(HANDOFF)/sdc/func.sdc $(HANDOFF)/sdc/shift.sdc
+HANDOFF_TIMING_SESSION = CHECK_TOOL=$$tool CHECK_SIDE=$$side CHECK_CORNER=$$corner CHECK_NETLIST=$(HANDOFF)/$(DESIGN).v \
+  STAGE_INPUT=$(BUILD)/8_final.odb STAGE_CORNERS="$$corners" CHECK_SPEFS="$$spefs"
+HANDOFF_BOTH_SPEFS := slow $(HANDOFF)/$(DESIGN)_ss.spef fast $(HANDOFF)/$(DESIGN)_ff.spef
+
+check-handoff-timing:
+	$(call need_files,$(HANDOFF_TIMING_FILES) $(BUILD)/8_final.odb)
+	@mkdir -p $(HANDOFF_TIMING_OUT)
+	@status=0; for mode in func shift; do for corner in ss ff; do \
+	  pairs=""; \
+	  for tool in sta layout; do \
+	    pairs="$$pairs $$tool"; run="$(PNR_RUN)"; [ $$tool = sta ] && run="$(STA_RUN)"; \
+	    for side in handoff project; do \
+	      sdc=$$( [ $$side = handoff ] && echo $(HANDOFF)/sdc/$$mode.sdc || echo constraints/$$mode.sdc ); \
+	      out=$(HANDOFF_TIMING_OUT)/$${mode}_$${corner}_$${tool}_$$side; pairs="$$pairs $$out.txt"; \
+	      corners=$$( [ $$corner = ss ] && echo slow || echo fast ); spefs="$$corners $(HANDOFF)/$(DESIGN)_$$corner.spef"; \
+	      [ $$tool$$side = layoutproject ] && { corners="slow fast"; spefs="$(HANDOFF_BOTH_SPEFS)"; }; \
+	      start=$$(date +%s); \
+	      $(HANDOFF_TIMING_SESSION) CHECK_SDC=$$sdc CHECK_FIGURES=$$out.txt $$run checks/handoff_timing.tcl > $$out.log 2>&1 || \
+	        { grep -E 'Error' $$out.log; echo "HANDOFF TIMING FAIL: $$mode $$corner in $$tool with the $$side SDC did not time"; exit 1; }; \
+	      echo "$$mode $$corner $$tool $$side: $$(( $$(date +%s) - start )) s"; \
+	    done; \
+	  done; \
+	  CHECK_SIDE=compare CHECK_LABEL="$$mode $$corner" CHECK_PAIRS="$$pairs" tclsh checks/handoff_timing.tcl \
+	    > $(HANDOFF_TIMING_OUT)/$${mode}_$$corner.txt || status=1; \
+	  cat $(HANDOFF_TIMING_OUT)/$${mode}_$$corner.txt; \
+	done; done; exit $$status
+
+check-handoff-timing-bad:
+	$(call need_files,$(HANDOFF)/sdc/func.sdc $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_ss.spef $(HANDOFF_TIMING_OUT)/func_ss_sta_project.txt)
+	tclsh tests/cases/late_input_delay.tcl $(HANDOFF)/sdc/func.sdc $(HANDOFF_TIMING_OUT)/late_input.sdc
+	@tool=sta; side=handoff; corner=ss; corners=slow; spefs="slow $(HANDOFF)/$(DESIGN)_ss.spef"; out=$(HANDOFF_TIMING_OUT)/late_input; \
+	  $(HANDOFF_TIMING_SESSION) CHECK_SDC=$$out.sdc CHECK_FIGURES=$$out.txt $(STA_RUN) checks/handoff_timing.tcl > $$out.log 2>&1 || \
+	    { grep -E 'Error' $$out.log; echo "HANDOFF TIMING FAIL: the late input delay did not time"; exit 1; }
+	@if CHECK_SIDE=compare CHECK_LABEL="func ss" CHECK_PAIRS="sta $(HANDOFF_TIMING_OUT)/late_input.txt $(HANDOFF_TIMING_OUT)/func_ss_sta_project.txt" \
+	  tclsh checks/handoff_timing.tcl > $(HANDOFF_TIMING_OUT)/late_input_compare.txt; then \
+	  echo "hand-off timing check passed an input delay 5 ps late"; exit 1; fi
+	@grep -E '^(FAULT|HANDOFF)' $(HANDOFF_TIMING_OUT)/late_input_compare.txt
+	@grep -q 'FAULT port:bc_in_data\[5\]:setup' $(HANDOFF_TIMING_OUT)/late_input_compare.txt
+	@echo "hand-off timing check: fails on the func SDC with the setup delay of bc_in_data[5] 5 ps later"
+
 # CI: sign-off's source checks at both levels, the flow through the clock
 # tree with its checks, equivalence, and sign-off's early checks. Four lanes
 # run side by side, each on its own share of the cores and each step timed.
@@ -239,8 +287,9 @@ signoff-block: final views
 signoff-pair: pair
 	$(PIN) signoff run signoff/pastelle_pair.toml $(SIGNOFF_RECORD) -j $(THREADS)
 
-signoff-checks: final views pair
-	$(MAKE) -k check-reset-x check-assertions check-row-reset check-targets check-layout flat-timing flat-timing-bad
+signoff-checks: final views pair $(HANDOFF_TIMING_FILES)
+	$(MAKE) -k check-reset-x check-assertions check-row-reset check-targets check-layout flat-timing flat-timing-bad \
+	  check-handoff-sdc-bad check-handoff-timing check-handoff-timing-bad
 
 signoff:
 	@status=0; \

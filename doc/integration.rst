@@ -259,22 +259,88 @@ file                      content
 ``pastelle_sa_*.lib``     Liberty view at SS, TT and FF
 ``pastelle_sa_*.spef``    parasitics of each corner, the ones its Liberty view was
                           written from
-``sdc/``                  ``func.sdc`` and ``shift.sdc`` with the ``common.sdc`` that
-                          both source
+``sdc/``                  ``func.sdc`` and ``shift.sdc``, the block's constraints of
+                          each mode, which need no other file
 ``manifest.txt``          size and sha256 of every file, the commit and whether its
                           tree was clean, and the run named by ``RUN``
 ========================  ============================================================
 
-The ``common.sdc`` of the hand-off has no ``set_driving_cell``, as the views
-read it. Both mode files also source ``/opt/signoff/sdc.tcl`` for
-``at_mean_arrival``, which the folder does not contain. The chip needs that
-procedure or port budgets of its own. Without ``RUN`` the target fails
-and writes no manifest.
+Without ``RUN`` the target fails and writes no manifest.
 
 Every file is rebuilt only when the content of its inputs changes, and an
 unchanged hand-off keeps its manifest. Note that the GDS records the time it
 was written. A rebuilt GDS therefore gets a new sha256 even where its layout
 is the same.
+
+Hand-off constraints
+--------------------
+
+The project's own constraints count every port budget from the mean clock
+arrival at the registers, which sign-off's procedure ``at_mean_arrival``
+finds in the built tree and turns into a ``-reference_pin``. The chip does
+not have that procedure, so the hand-off SDC of each mode is written from
+the routed database instead. The timer loads SS and FF with the SPEF of
+each, reads the mode's constraints with the tree taken as built, and writes
+them out with ``write_sdc``. Every port delay then names the clock pin of
+one register near the mean, and the chip times the ports against that
+register's arrival at whatever corner it loads.
+
+Each file holds, in plain SDC:
+
+- both clocks with their uncertainty, propagated,
+- the mode's case analysis on ``scan_en`` and ``test_mode``,
+- the input and output delays, with their reference pins,
+- the driving cell and load at the ports,
+- the 5% derates on cells and nets and the memories' own 10%,
+- the bounds and hold cuts of the crossings and of the reset and ID inputs,
+  with the synchronizer cells listed one by one.
+
+There is no ``source``, no procedure and no variable, and no file is named.
+A finishing step replaces the writer's opening comments, which listed the
+library files, and drops the ``-library`` from ``set_driving_cell``, which
+named the SS library only. ``make handoff`` stops if a file holds anything
+but SDC commands or names a path, and ``make check-handoff-sdc-bad`` shows
+the check failing on an SDC that sources the shared constraints.
+
+The reference registers depend on the layout, so the files are written
+again with every run and serve that layout only.
+
+============  =================================================  ======================================
+clock         func                                               shift
+============  =================================================  ======================================
+``clk``       ``u_mlp.u_pool.g_slot[0].g_scale[1].maxima[14]``   ``u_ball_query.difference[71]``
+``ring_clk``  ``u_ring.ring_config[49]``                         ``u_ring.ring_config[49]``
+============  =================================================  ======================================
+
+In func mode the register is the one that the procedure picks with both
+corners loaded. In shift mode ``test_mode`` holds every clock gate open,
+and OpenSTA then passes no clock edge through the gates. The writer
+therefore moves each reference to the flop that no gate feeds and that lies
+nearest the mean early and late arrival of all flops at SS and FF, which
+for ``clk`` is 0.28 ps off.
+
+To time the block with the hand-off alone, load one corner per session.
+With several corners in one session, a propagated clock's latency can mix
+them. At SS in OpenSTA, from the repository root, with the kit's SS cells
+and the three memory views that ``flow/platform.tcl`` lists::
+
+   source flow/settings.tcl
+   foreach lib [concat $slow_libs $macro_libs] { read_liberty $lib }
+   read_verilog build/handoff/pastelle_sa.v
+   link_design pastelle_sa
+   read_spef build/handoff/pastelle_sa_ss.spef
+   read_sdc build/handoff/sdc/func.sdc
+   report_checks -path_delay min_max
+
+``make check-handoff-timing`` does this in both modes at SS and FF, and
+times the same netlist and SPEF with the project's own constraints, read
+after the SPEF as sign-off reads them. The layout tool times the routed
+database with both SDCs as well, since its own figures differ from
+OpenSTA's. In each tool every figure must agree within 1 ps: worst setup
+and hold, the worst path from an input and to an output, the worst path
+launched by a memory, and the worst setup and hold of every port. The
+check also runs the func SDC with the setup delay of ``bc_in_data[5]`` made
+5 ps larger, which must fail.
 
 Open items
 ----------
@@ -297,6 +363,16 @@ mean this for the chip:
 - Extraction stops at a port that lies inside an instance pin, so the
   pair's 424 port nets carry no parasitics. An abutted net has no wire of
   its own, and the block's SPEF covers it up to the pin.
+
+The hand-off's timing check (see "Hand-off constraints") passes in func mode
+and fails in shift mode. Read in OpenSTA, the project's own shift
+constraints count the port budgets from the mean of the 2,778 flops that no
+clock gate feeds, because OpenSTA clocks no other in that mode, and their
+port figures lie up to 1.9 ps from the hand-off's at SS. The layout tool
+credits the clock path that a port's register shares with the reference
+register, so its output figures move by up to 10.5 ps with the register
+that the procedure picks. The hand-off's own references lie within 0.3 ps
+of the mean early and late arrival of all flops at SS and FF.
 
 Two weaker points stand outside the pending list. Sign-off's rtl check proves
 the netlist against the RTL, but 1,070 of its 44,462 compare points (the

@@ -52,5 +52,7 @@ SIM_NETLIST_RUN = $(SIM_RUN) --timescale 1ns/1ps --threads $(THREADS)
 PAIR_SYNTH_SCRIPT := tools/synth_pair.tcl
 PAIR_SYNTH_RUN = $(PIN) $(SYNTH_TOOL) $(PAIR_SYNTH_SCRIPT)
 
-# Static timing from a netlist, for the hand-off check
-STA_RUN = $(PIN) sta -no_splash -no_init -threads $(THREADS) -exit
+# Static timing from a netlist, for the hand-off SDC and its check
+STA_TOOL := sta
+STA_VERSION := $(shell $(STA_TOOL) -version 2>/dev/null | head -1)
+STA_RUN = $(PIN) $(STA_TOOL) -no_splash -no_init -threads $(THREADS) -exit

@@ -166,33 +166,26 @@ check-view-timing:
 
 # Timing of the routed block from the hand-off folder alone against the
 # project's constraints on the same netlist and SPEF, at SS and FF in both
-# modes, and then the func SDC with the setup delay of bc_in_data[5] 5 ps
-# later against the project's figures at SS.
-# Each tool times both SDCs, the timer on the hand-off netlist and the layout
-# tool on the routed database, since the two tools' own figures differ.
+# modes, one session each, and then the func SDC at SS with the setup delay
+# of bc_in_data[5] 5 ps later, which must fail
 HANDOFF_TIMING_OUT := $(CHECK_OUT)/handoff_timing
-HANDOFF_TIMING_FILES = $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_ss.spef $(HANDOFF)/$(DESIGN)_ff.spef $(HANDOFF)/sdc/func.sdc $(HANDOFF)/sdc/shift.sdc
-HANDOFF_TIMING_SESSION = CHECK_TOOL=$$tool CHECK_SIDE=$$side CHECK_CORNER=$$corner CHECK_NETLIST=$(HANDOFF)/$(DESIGN).v \
-  STAGE_INPUT=$(BUILD)/8_final.odb STAGE_CORNERS="$$corners" CHECK_SPEFS="$$spefs"
-HANDOFF_BOTH_SPEFS := slow $(HANDOFF)/$(DESIGN)_ss.spef fast $(HANDOFF)/$(DESIGN)_ff.spef
+HANDOFF_TIMING_FILES = $(HANDOFF)/$(DESIGN).v $(foreach corner,ss ff,$(HANDOFF)/$(DESIGN)_$(corner).spef \
+  $(HANDOFF)/sdc/func_$(corner).sdc $(HANDOFF)/sdc/shift_$(corner).sdc)
+HANDOFF_TIMING_SESSION = CHECK_SIDE=$$side CHECK_CORNER=$$corner CHECK_NETLIST=$(HANDOFF)/$(DESIGN).v \
+  CHECK_SPEF=$(HANDOFF)/$(DESIGN)_$$corner.spef $(STA_RUN) checks/handoff_timing.tcl
 
 check-handoff-timing:
-	$(call need_files,$(HANDOFF_TIMING_FILES) $(BUILD)/8_final.odb)
+	$(call need_files,$(HANDOFF_TIMING_FILES))
 	@mkdir -p $(HANDOFF_TIMING_OUT)
 	@status=0; for mode in func shift; do for corner in ss ff; do \
-	  pairs=""; \
-	  for tool in sta layout; do \
-	    pairs="$$pairs $$tool"; run="$(PNR_RUN)"; [ $$tool = sta ] && run="$(STA_RUN)"; \
-	    for side in handoff project; do \
-	      sdc=$$( [ $$side = handoff ] && echo $(HANDOFF)/sdc/$$mode.sdc || echo constraints/$$mode.sdc ); \
-	      out=$(HANDOFF_TIMING_OUT)/$${mode}_$${corner}_$${tool}_$$side; pairs="$$pairs $$out.txt"; \
-	      corners=$$( [ $$corner = ss ] && echo slow || echo fast ); spefs="$$corners $(HANDOFF)/$(DESIGN)_$$corner.spef"; \
-	      [ $$tool$$side = layoutproject ] && { corners="slow fast"; spefs="$(HANDOFF_BOTH_SPEFS)"; }; \
-	      start=$$(date +%s); \
-	      $(HANDOFF_TIMING_SESSION) CHECK_SDC=$$sdc CHECK_FIGURES=$$out.txt $$run checks/handoff_timing.tcl > $$out.log 2>&1 || \
-	        { grep -E 'Error' $$out.log; echo "HANDOFF TIMING FAIL: $$mode $$corner in $$tool with the $$side SDC did not time"; exit 1; }; \
-	      echo "$$mode $$corner $$tool $$side: $$(( $$(date +%s) - start )) s"; \
-	    done; \
+	  pairs="sta"; \
+	  for side in handoff project; do \
+	    sdc=$$( [ $$side = handoff ] && echo $(HANDOFF)/sdc/$${mode}_$$corner.sdc || echo constraints/$$mode.sdc ); \
+	    out=$(HANDOFF_TIMING_OUT)/$${mode}_$${corner}_$$side; pairs="$$pairs $$out.txt"; \
+	    start=$$(date +%s); \
+	    CHECK_SDC=$$sdc CHECK_FIGURES=$$out.txt $(HANDOFF_TIMING_SESSION) > $$out.log 2>&1 || \
+	      { grep -E 'Error' $$out.log; echo "HANDOFF TIMING FAIL: $$mode $$corner with the $$side SDC did not time"; exit 1; }; \
+	    echo "$$mode $$corner $$side: $$(( $$(date +%s) - start )) s"; \
 	  done; \
 	  CHECK_SIDE=compare CHECK_LABEL="$$mode $$corner" CHECK_PAIRS="$$pairs" tclsh checks/handoff_timing.tcl \
 	    > $(HANDOFF_TIMING_OUT)/$${mode}_$$corner.txt || status=1; \
@@ -200,12 +193,12 @@ check-handoff-timing:
 	done; done; exit $$status
 
 check-handoff-timing-bad:
-	$(call need_files,$(HANDOFF)/sdc/func.sdc $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_ss.spef $(HANDOFF_TIMING_OUT)/func_ss_sta_project.txt)
-	tclsh tests/cases/late_input_delay.tcl $(HANDOFF)/sdc/func.sdc $(HANDOFF_TIMING_OUT)/late_input.sdc
-	@tool=sta; side=handoff; corner=ss; corners=slow; spefs="slow $(HANDOFF)/$(DESIGN)_ss.spef"; out=$(HANDOFF_TIMING_OUT)/late_input; \
-	  $(HANDOFF_TIMING_SESSION) CHECK_SDC=$$out.sdc CHECK_FIGURES=$$out.txt $(STA_RUN) checks/handoff_timing.tcl > $$out.log 2>&1 || \
+	$(call need_files,$(HANDOFF_TIMING_FILES) $(HANDOFF_TIMING_OUT)/func_ss_project.txt)
+	tclsh tests/cases/late_input_delay.tcl $(HANDOFF)/sdc/func_ss.sdc $(HANDOFF_TIMING_OUT)/late_input.sdc
+	@side=handoff; corner=ss; out=$(HANDOFF_TIMING_OUT)/late_input; \
+	  CHECK_SDC=$$out.sdc CHECK_FIGURES=$$out.txt $(HANDOFF_TIMING_SESSION) > $$out.log 2>&1 || \
 	    { grep -E 'Error' $$out.log; echo "HANDOFF TIMING FAIL: the late input delay did not time"; exit 1; }
-	@if CHECK_SIDE=compare CHECK_LABEL="func ss" CHECK_PAIRS="sta $(HANDOFF_TIMING_OUT)/late_input.txt $(HANDOFF_TIMING_OUT)/func_ss_sta_project.txt" \
+	@if CHECK_SIDE=compare CHECK_LABEL="func ss" CHECK_PAIRS="sta $(HANDOFF_TIMING_OUT)/late_input.txt $(HANDOFF_TIMING_OUT)/func_ss_project.txt" \
 	  tclsh checks/handoff_timing.tcl > $(HANDOFF_TIMING_OUT)/late_input_compare.txt; then \
 	  echo "hand-off timing check passed an input delay 5 ps late"; exit 1; fi
 	@grep -E '^(FAULT|HANDOFF)' $(HANDOFF_TIMING_OUT)/late_input_compare.txt

@@ -75,28 +75,11 @@ if {$side eq "compare"} {
 # are read after the SPEF, as sign-off reads them, so that their port budgets
 # count from the extracted clock tree.
 source $::env(FLOW_SETTINGS)
-set timed_corner [dict get {ss slow ff fast} $::env(CHECK_CORNER)]
-if {$::env(CHECK_TOOL) eq "layout"} {
-  source flow/load.tcl
-} else {
-  foreach lib [concat [set ${timed_corner}_libs] $macro_libs] { read_liberty $lib }
-  read_verilog $::env(CHECK_NETLIST)
-  link_design $::env(DESIGN_TOP)
-}
-
-# The layout tool credits reconvergence between a port's register and the
-# reference register, so its output figures moved by up to 9.8 ps with the
-# register that one corner alone picks. There the project's constraints are
-# read with SS and FF loaded, as the routed stage reads them, and pick the
-# hand-off's register. A mix of corners in that session would show against
-# the hand-off's session of one corner.
-set scene {}
-if {[llength $::env(CHECK_SPEFS)] > 2} {
-  foreach {name spef} $::env(CHECK_SPEFS) { read_spef -corner $name $spef }
-  set scene [list -scenes $timed_corner]
-} else {
-  read_spef [lindex $::env(CHECK_SPEFS) 1]
-}
+set timed_corner [dict get {ss slow tt typical ff fast} $::env(CHECK_CORNER)]
+foreach lib [concat [set ${timed_corner}_libs] $macro_libs] { read_liberty $lib }
+read_verilog $::env(CHECK_NETLIST)
+link_design $::env(DESIGN_TOP)
+read_spef $::env(CHECK_SPEF)
 
 if {$side eq "project"} { set ::clock_tree_built 1 }
 read_sdc $::env(CHECK_SDC)
@@ -104,8 +87,7 @@ if {$side eq "project"} { set_propagated_clock [all_clocks] }
 
 # Worst slack of the paths that the options select, with its start and end
 proc worst {args} {
-  global scene
-  set ends [find_timing_paths {*}$args {*}$scene -group_path_count 1 -sort_by_slack]
+  set ends [find_timing_paths {*}$args -group_path_count 1 -sort_by_slack]
   if {![llength $ends]} { return {} }
   set end [lindex $ends 0]
   list [get_property $end slack] [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]

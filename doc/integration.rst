@@ -259,8 +259,8 @@ file                      content
 ``pastelle_sa_*.lib``     Liberty view at SS, TT and FF
 ``pastelle_sa_*.spef``    parasitics of each corner, the ones its Liberty view was
                           written from
-``sdc/``                  ``func.sdc`` and ``shift.sdc``, the block's constraints of
-                          each mode, which need no other file
+``sdc/``                  ``MODE_CORNER.sdc`` for func and shift at SS, TT and FF, the
+                          block's constraints, which need no other file
 ``manifest.txt``          size and sha256 of every file, the commit and whether its
                           tree was clean, and the run named by ``RUN``
 ========================  ============================================================
@@ -278,12 +278,13 @@ Hand-off constraints
 The project's own constraints count every port budget from the mean clock
 arrival at the registers, which sign-off's procedure ``at_mean_arrival``
 finds in the built tree and turns into a ``-reference_pin``. The chip does
-not have that procedure, so the hand-off SDC of each mode is written from
-the routed database instead. The timer loads SS and FF with the SPEF of
-each, reads the mode's constraints with the tree taken as built, and writes
-them out with ``write_sdc``. Every port delay then names the clock pin of
-one register near the mean, and the chip times the ports against that
-register's arrival at whatever corner it loads.
+not have that procedure, so the hand-off carries one SDC for each mode and
+corner, written from the routed block. For each, the timer loads that
+corner's cells and memory views, the routed netlist and the corner's SPEF,
+reads the mode's constraints with the tree taken as built, and writes them
+out with ``write_sdc``. The SPEF is read first and one corner stands alone,
+as sign-off reads them, so each port delay names the clock pin of the
+register that sign-off's procedure picks at that corner.
 
 Each file holds, in plain SDC:
 
@@ -296,51 +297,47 @@ Each file holds, in plain SDC:
   with the synchronizer cells listed one by one.
 
 There is no ``source``, no procedure and no variable, and no file is named.
-A finishing step replaces the writer's opening comments, which listed the
-library files, and drops the ``-library`` from ``set_driving_cell``, which
-named the SS library only. ``make handoff`` stops if a file holds anything
-but SDC commands or names a path, and ``make check-handoff-sdc-bad`` shows
-the check failing on an SDC that sources the shared constraints.
+A finishing step replaces the writer's opening comments, which list the
+library files, and drops the ``-library`` from ``set_driving_cell``, so that
+the cell is found in whichever library set is loaded. ``make handoff`` stops
+if a file holds anything but SDC commands or names a path, and ``make
+check-handoff-sdc-bad`` shows the check failing on an SDC that sources the
+shared constraints.
 
-The reference registers depend on the layout, so the files are written
-again with every run and serve that layout only.
+The reference registers depend on the layout and the corner, so the files
+are written again with every run and serve that layout only. Use the file
+of the corner that is loaded. In shift mode ``test_mode`` holds every clock
+gate open, and the kit's clock-gate model then passes no clock edge in
+OpenSTA, so there the reference is the register nearest the mean of the
+flops that no gate feeds. Sign-off clocks the gated flops in that mode too.
 
-============  =================================================  ======================================
-clock         func                                               shift
-============  =================================================  ======================================
-``clk``       ``u_mlp.u_pool.g_slot[0].g_scale[1].maxima[14]``   ``u_ball_query.difference[71]``
-``ring_clk``  ``u_ring.ring_config[49]``                         ``u_ring.ring_config[49]``
-============  =================================================  ======================================
+The open timer writes these files, not the layout tool. With the same
+constraints the layout tool's ``at_mean_arrival`` picks other registers,
+and in shift mode it picks gated flops that OpenSTA leaves unclocked, so its
+file would time the ports against a pin with no clock in OpenSTA. The layout
+tool also credits the clock path shared by a port's register and the
+reference register, so it reads output paths up to about 30 ps better than
+OpenSTA from the same file (``tools/README.rst``).
 
-In func mode the register is the one that the procedure picks with both
-corners loaded. In shift mode ``test_mode`` holds every clock gate open,
-and OpenSTA then passes no clock edge through the gates. The writer
-therefore moves each reference to the flop that no gate feeds and that lies
-nearest the mean early and late arrival of all flops at SS and FF, which
-for ``clk`` is 0.28 ps off.
-
-To time the block with the hand-off alone, load one corner per session.
-With several corners in one session, a propagated clock's latency can mix
-them. At SS in OpenSTA, from the repository root, with the kit's SS cells
-and the three memory views that ``flow/platform.tcl`` lists::
+To time the block with the hand-off alone, load one corner per session. At
+SS in OpenSTA, from the repository root, with the kit's SS cells and the
+three memory views that ``flow/platform.tcl`` lists::
 
    source flow/settings.tcl
    foreach lib [concat $slow_libs $macro_libs] { read_liberty $lib }
    read_verilog build/handoff/pastelle_sa.v
    link_design pastelle_sa
    read_spef build/handoff/pastelle_sa_ss.spef
-   read_sdc build/handoff/sdc/func.sdc
+   read_sdc build/handoff/sdc/func_ss.sdc
    report_checks -path_delay min_max
 
 ``make check-handoff-timing`` does this in both modes at SS and FF, and
 times the same netlist and SPEF with the project's own constraints, read
-after the SPEF as sign-off reads them. The layout tool times the routed
-database with both SDCs as well, since its own figures differ from
-OpenSTA's. In each tool every figure must agree within 1 ps: worst setup
-and hold, the worst path from an input and to an output, the worst path
-launched by a memory, and the worst setup and hold of every port. The
-check also runs the func SDC with the setup delay of ``bc_in_data[5]`` made
-5 ps larger, which must fail.
+after the SPEF. Every figure must agree within 1 ps: worst setup and hold,
+the worst path from an input and to an output, the worst path launched by
+a memory, and the worst setup and hold of every port. The check also runs
+the func SDC at SS with the setup delay of ``bc_in_data[5]`` made 5 ps
+larger, which must fail.
 
 Open items
 ----------
@@ -363,16 +360,6 @@ mean this for the chip:
 - Extraction stops at a port that lies inside an instance pin, so the
   pair's 424 port nets carry no parasitics. An abutted net has no wire of
   its own, and the block's SPEF covers it up to the pin.
-
-The hand-off's timing check (see "Hand-off constraints") passes in func mode
-and fails in shift mode. Read in OpenSTA, the project's own shift
-constraints count the port budgets from the mean of the 2,778 flops that no
-clock gate feeds, because OpenSTA clocks no other in that mode, and their
-port figures lie up to 1.9 ps from the hand-off's at SS. The layout tool
-credits the clock path that a port's register shares with the reference
-register, so its output figures move by up to 10.5 ps with the register
-that the procedure picks. The hand-off's own references lie within 0.3 ps
-of the mean early and late arrival of all flops at SS and FF.
 
 Two weaker points stand outside the pending list. Sign-off's rtl check proves
 the netlist against the RTL, but 1,070 of its 44,462 compare points (the

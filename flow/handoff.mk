@@ -3,7 +3,7 @@
 HANDOFF := build/handoff
 HANDOFF_NAMES := $(DESIGN).gds $(DESIGN).v $(DESIGN).lef \
   $(foreach corner,ss tt ff,$(DESIGN)_$(corner).lib $(DESIGN)_$(corner).spef) \
-  sdc/func.sdc sdc/shift.sdc
+  $(foreach mode,func shift,$(foreach corner,ss tt ff,sdc/$(mode)_$(corner).sdc))
 HANDOFF_FILES := $(addprefix $(HANDOFF)/,$(HANDOFF_NAMES))
 
 .PHONY: handoff check-handoff-sdc-bad
@@ -36,27 +36,28 @@ $(HANDOFF)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.lib
 $(HANDOFF)/$(DESIGN)_%.spef: $(VIEWS)/$(DESIGN)_%.lib
 	$(call collect,$(VIEWS)/$(DESIGN)_$*.spef)
 
-# Constraints by mode, written by the timer from the routed block with the
-# extracted SS and FF parasitics, so that each port delay names its reference
-# register, and checked to need no other file
-HANDOFF_SDC_SPEFS := $(VIEWS)/$(DESIGN)_ss.spef $(VIEWS)/$(DESIGN)_ff.spef
+# Constraints by mode and corner, written by the timer from the routed
+# netlist with that corner's parasitics, so that each port delay names its
+# reference register, and checked to need no other file. The open timer
+# writes them because the layout tool's timer picks other reference
+# registers than sign-off's (tools/README.rst).
+HANDOFF_SDC_NAMES := $(foreach mode,func shift,$(foreach corner,ss tt ff,$(mode)_$(corner)))
+handoff_mode = $(word 1,$(subst _, ,$(1)))
+handoff_corner = $(word 2,$(subst _, ,$(1)))
 
-# In shift mode the reference registers move off the clock gates
-handoff_moves = $(if $(filter shift,$(1)),$(2)$(BUILD)/sdc/$(1)_references.txt)
+$(BUILD)/stamps/handoff_sdc_%: $(BUILD)/8_final.odb force
+	$(call stamp,$(BUILD)/final.v $(VIEWS)/$(DESIGN)_$(call handoff_corner,$*).spef constraints/$(call handoff_mode,$*).sdc \
+	  $(FUNC_SDC) flow/handoff_sdc.tcl scripts/finish_sdc.tcl checks/sdc_standalone.tcl $(SETTINGS) $(PLATFORM) tools/tools.mk,$(STA_VERSION) $*)
 
-$(BUILD)/stamps/handoff_sdc_%: $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib force
-	$(call stamp,$(BUILD)/8_final.odb $(HANDOFF_SDC_SPEFS) constraints/$*.sdc $(FUNC_SDC) flow/handoff_sdc.tcl \
-	  scripts/finish_sdc.tcl checks/sdc_standalone.tcl $(LIBRARY) tools/tools.mk,$(PNR_VERSION) $*)
+.SECONDARY: $(foreach name,$(HANDOFF_SDC_NAMES),$(BUILD)/stamps/handoff_sdc_$(name))
 
-.SECONDARY: $(BUILD)/stamps/handoff_sdc_func $(BUILD)/stamps/handoff_sdc_shift
-
-$(HANDOFF)/sdc/%.sdc: $(BUILD)/stamps/handoff_sdc_%
+$(HANDOFF)/sdc/%.sdc: $(BUILD)/stamps/handoff_sdc_% $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_tt.lib $(VIEWS)/$(DESIGN)_ff.lib
 	@mkdir -p $(@D) $(BUILD)/sdc
-	STAGE_INPUT=$(BUILD)/8_final.odb STAGE_OUTPUT=$(BUILD)/sdc/$*.sdc STAGE_SDC=constraints/$*.sdc STAGE_CORNERS="slow fast" \
-	  STAGE_SPEFS="slow $(VIEWS)/$(DESIGN)_ss.spef fast $(VIEWS)/$(DESIGN)_ff.spef" $(call handoff_moves,$*,STAGE_REFERENCE_MAP=) \
-	  $(PNR_RUN) flow/handoff_sdc.tcl > $(LOGS)/10_handoff_sdc_$*.log 2>&1 || { tail -20 $(LOGS)/10_handoff_sdc_$*.log; exit 1; }
+	STAGE_INPUT=$(BUILD)/final.v STAGE_OUTPUT=$(BUILD)/sdc/$*.sdc STAGE_SDC=constraints/$(call handoff_mode,$*).sdc \
+	  STAGE_CORNERS=$(call view_corner,$(call handoff_corner,$*)) STAGE_SPEF=$(VIEWS)/$(DESIGN)_$(call handoff_corner,$*).spef \
+	  $(STA_RUN) flow/handoff_sdc.tcl > $(LOGS)/10_handoff_sdc_$*.log 2>&1 || { tail -20 $(LOGS)/10_handoff_sdc_$*.log; exit 1; }
 	$(call unmatched,$(LOGS)/10_handoff_sdc_$*.log,$(PNR_UNMATCHED))
-	tclsh scripts/finish_sdc.tcl $(BUILD)/sdc/$*.sdc constraints/$*.sdc $(call handoff_moves,$*) > $@
+	tclsh scripts/finish_sdc.tcl $(BUILD)/sdc/$*.sdc constraints/$(call handoff_mode,$*).sdc $(call handoff_corner,$*) > $@
 	tclsh checks/sdc_standalone.tcl $@
 
 # The same check on an SDC that sources other files, which must fail

@@ -6,7 +6,8 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 MODEL_FILES := models/fakeram_256x128.v models/fakeram7_64x256.v models/fakeregfile_128x64.v models/icg_cell_model.v
 
 .PHONY: check-reset-x check-assertions check-row-reset check-activity check-targets check-targets-floorplan ci ci-early signoff signoff-block signoff-pair signoff-checks \
-  check-scan-shift check-scan-shift-bad check-vt-share check-clock-figures check-view-timing check-layout \
+  check-scan-shift check-scan-shift-bad check-vt-share check-clock-figures check-view-timing check-layout check-handoff-timing check-handoff-timing-bad \
+  check-handoff-repeat \
   ci-signoff-block ci-mutants-block ci-signoff-pair ci-coverage-pair ci-lane-block ci-lane-pair-bench ci-lane-pair-coverage ci-lane-flow
 
 # Four-state reset check, and the same run with an unknown chain input, which must fail
@@ -204,6 +205,71 @@ check-view-timing:
 	@grep -q 'FAULT bc_in_data\[5\] setup_rise' $(CHECK_OUT)/view_timing_bad.log
 	@echo "view timing check: fails on an SS view with the setup of bc_in_data[5] raised by 25 ps"
 
+# Timing of the routed block from the hand-off folder alone against the
+# project's constraints on the same netlist and SPEF, at SS and FF in both
+# modes, one session each, and then the func SDC at SS with the setup delay
+# of bc_in_data[5] 5 ps later, which must fail
+HANDOFF_TIMING_OUT := $(CHECK_OUT)/handoff_timing
+HANDOFF_TIMING_FILES = $(HANDOFF)/$(DESIGN).v $(foreach corner,ss ff,$(HANDOFF)/$(DESIGN)_$(corner).spef \
+  $(HANDOFF)/sdc/func_$(corner).sdc $(HANDOFF)/sdc/shift_$(corner).sdc)
+HANDOFF_TIMING_SESSION = CHECK_SIDE=$$side CHECK_CORNER=$$corner CHECK_NETLIST=$(HANDOFF)/$(DESIGN).v \
+  CHECK_SPEF=$(HANDOFF)/$(DESIGN)_$$corner.spef $(STA_RUN) checks/handoff_timing.tcl
+
+check-handoff-timing:
+	$(call need_files,$(HANDOFF_TIMING_FILES))
+	@mkdir -p $(HANDOFF_TIMING_OUT)
+	@status=0; for mode in func shift; do for corner in ss ff; do \
+	  pairs="sta"; \
+	  for side in handoff project; do \
+	    sdc=$$( [ $$side = handoff ] && echo $(HANDOFF)/sdc/$${mode}_$$corner.sdc || echo constraints/$$mode.sdc ); \
+	    out=$(HANDOFF_TIMING_OUT)/$${mode}_$${corner}_$$side; pairs="$$pairs $$out.txt"; \
+	    start=$$(date +%s); \
+	    CHECK_SDC=$$sdc CHECK_FIGURES=$$out.txt $(HANDOFF_TIMING_SESSION) > $$out.log 2>&1 || \
+	      { grep -E 'Error' $$out.log; echo "HANDOFF TIMING FAIL: $$mode $$corner with the $$side SDC did not time"; exit 1; }; \
+	    echo "$$mode $$corner $$side: $$(( $$(date +%s) - start )) s"; \
+	  done; \
+	  CHECK_SIDE=compare CHECK_LABEL="$$mode $$corner" CHECK_PAIRS="$$pairs" tclsh checks/handoff_timing.tcl \
+	    > $(HANDOFF_TIMING_OUT)/$${mode}_$$corner.txt || status=1; \
+	  cat $(HANDOFF_TIMING_OUT)/$${mode}_$$corner.txt; \
+	done; done; exit $$status
+
+check-handoff-timing-bad:
+	$(call need_files,$(HANDOFF_TIMING_FILES) $(HANDOFF_TIMING_OUT)/func_ss_project.txt)
+	tclsh tests/cases/late_input_delay.tcl $(HANDOFF)/sdc/func_ss.sdc $(HANDOFF_TIMING_OUT)/late_input.sdc
+	@side=handoff; corner=ss; out=$(HANDOFF_TIMING_OUT)/late_input; \
+	  CHECK_SDC=$$out.sdc CHECK_FIGURES=$$out.txt $(HANDOFF_TIMING_SESSION) > $$out.log 2>&1 || \
+	    { grep -E 'Error' $$out.log; echo "HANDOFF TIMING FAIL: the late input delay did not time"; exit 1; }
+	@if CHECK_SIDE=compare CHECK_LABEL="func ss" CHECK_PAIRS="sta $(HANDOFF_TIMING_OUT)/late_input.txt $(HANDOFF_TIMING_OUT)/func_ss_project.txt" \
+	  tclsh checks/handoff_timing.tcl > $(HANDOFF_TIMING_OUT)/late_input_compare.txt; then \
+	  echo "hand-off timing check passed an input delay 5 ps late"; exit 1; fi
+	@grep -E '^(FAULT|HANDOFF)' $(HANDOFF_TIMING_OUT)/late_input_compare.txt
+	@grep -q 'FAULT port:bc_in_data\[5\]:setup' $(HANDOFF_TIMING_OUT)/late_input_compare.txt
+	@echo "hand-off timing check: fails on the func SDC with the setup delay of bc_in_data[5] 5 ps later"
+
+# The hand-off built twice from the same routed database: every view, the
+# GDS, the abstract and the SDC are deleted and written again, and each
+# file's size and sha256 must repeat. A manifest with one hash changed must
+# fail the comparison.
+HANDOFF_REPEAT_OUT := $(CHECK_OUT)/handoff_repeat
+HANDOFF_REPEAT_RUN := $(or $(RUN),repeat)
+handoff_files = sed -n '/^file bytes sha256/,$$p' $(HANDOFF)/manifest.txt > $(HANDOFF_REPEAT_OUT)/$(1).txt
+handoff_compare = diff $(HANDOFF_REPEAT_OUT)/first.txt $(1) > $(HANDOFF_REPEAT_OUT)/$(2).diff
+
+check-handoff-repeat:
+	@mkdir -p $(HANDOFF_REPEAT_OUT)
+	$(MAKE) --no-print-directory handoff RUN=$(HANDOFF_REPEAT_RUN) > $(HANDOFF_REPEAT_OUT)/first.log 2>&1 || { tail -20 $(HANDOFF_REPEAT_OUT)/first.log; exit 1; }
+	$(call handoff_files,first)
+	rm -rf $(HANDOFF) $(VIEWS) $(BUILD)/sdc $(BUILD)/final.gds $(PAIR_BLOCK_LEF) \
+	  $(BUILD)/stamps/gds $(BUILD)/stamps/views_* $(BUILD)/stamps/handoff* $(PAIR_BUILD)/stamps/block
+	$(MAKE) --no-print-directory handoff RUN=$(HANDOFF_REPEAT_RUN) > $(HANDOFF_REPEAT_OUT)/second.log 2>&1 || { tail -20 $(HANDOFF_REPEAT_OUT)/second.log; exit 1; }
+	$(call handoff_files,second)
+	@$(call handoff_compare,$(HANDOFF_REPEAT_OUT)/second.txt,second) || \
+	  { cat $(HANDOFF_REPEAT_OUT)/second.diff; echo "hand-off repeat check: FAIL, the files above differ between two builds"; exit 1; }
+	@sed '2s/ [0-9a-f]\{8\}/ 00000000/' $(HANDOFF_REPEAT_OUT)/second.txt > $(HANDOFF_REPEAT_OUT)/changed.txt
+	@if $(call handoff_compare,$(HANDOFF_REPEAT_OUT)/changed.txt,changed); then \
+	  echo "hand-off repeat check passed a manifest with one hash changed"; exit 1; fi
+	@echo "hand-off repeat check: $$(($$(wc -l < $(HANDOFF_REPEAT_OUT)/first.txt) - 1)) files repeat byte for byte in two builds, and a changed hash fails"
+
 # CI: sign-off's source checks at both levels, the flow through the clock
 # tree with its checks, equivalence, and sign-off's early checks. Four lanes
 # run side by side, each on its own share of the cores and each step timed.
@@ -279,8 +345,9 @@ signoff-block: final views
 signoff-pair: pair
 	$(PIN) signoff run signoff/pastelle_pair.toml $(SIGNOFF_RECORD) -j $(THREADS)
 
-signoff-checks: final views pair
-	$(MAKE) -k check-reset-x check-assertions check-row-reset check-activity check-targets check-layout flat-timing flat-timing-bad
+signoff-checks: final views pair $(HANDOFF_TIMING_FILES)
+	$(MAKE) -k check-reset-x check-assertions check-row-reset check-activity check-targets check-layout flat-timing flat-timing-bad \
+	  check-handoff-sdc-bad check-handoff-timing check-handoff-timing-bad check-handoff-repeat
 
 signoff:
 	@status=0; \

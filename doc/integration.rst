@@ -259,22 +259,85 @@ file                      content
 ``pastelle_sa_*.lib``     Liberty view at SS, TT and FF
 ``pastelle_sa_*.spef``    parasitics of each corner, the ones its Liberty view was
                           written from
-``sdc/``                  ``func.sdc`` and ``shift.sdc`` with the ``common.sdc`` that
-                          both source
+``sdc/``                  ``MODE_CORNER.sdc`` for func and shift at SS, TT and FF, the
+                          block's constraints, which need no other file
 ``manifest.txt``          size and sha256 of every file, the commit and whether its
                           tree was clean, and the run named by ``RUN``
 ========================  ============================================================
 
-The ``common.sdc`` of the hand-off has no ``set_driving_cell``, as the views
-read it. Both mode files also source ``/opt/signoff/sdc.tcl`` for
-``at_mean_arrival``, which the folder does not contain. The chip needs that
-procedure or port budgets of its own. Without ``RUN`` the target fails
-and writes no manifest.
+Without ``RUN`` the target fails and writes no manifest.
 
 Every file is rebuilt only when the content of its inputs changes, and an
 unchanged hand-off keeps its manifest. Note that the GDS records the time it
 was written. A rebuilt GDS therefore gets a new sha256 even where its layout
 is the same.
+
+Hand-off constraints
+--------------------
+
+The project's own constraints count every port budget from the mean clock
+arrival at the registers, which sign-off's procedure ``at_mean_arrival``
+finds in the built tree and turns into a ``-reference_pin``. The chip does
+not have that procedure, so the hand-off carries one SDC for each mode and
+corner, written from the routed block. For each, the timer loads that
+corner's cells and memory views, the routed netlist and the corner's SPEF,
+reads the mode's constraints with the tree taken as built, and writes them
+out with ``write_sdc``. The SPEF is read first and one corner stands alone,
+as sign-off reads them, so each port delay names the clock pin of the
+register that sign-off's procedure picks at that corner.
+
+Each file holds, in plain SDC:
+
+- both clocks with their uncertainty, propagated,
+- the mode's case analysis on ``scan_en`` and ``test_mode``,
+- the input and output delays, with their reference pins,
+- the driving cell and load at the ports,
+- the 5% derates on cells and nets and the memories' own 10%,
+- the bounds and hold cuts of the crossings and of the reset and ID inputs,
+  with the synchronizer cells listed one by one.
+
+There is no ``source``, no procedure and no variable, and no file is named.
+A finishing step replaces the writer's opening comments, which list the
+library files, and drops the ``-library`` from ``set_driving_cell``, so that
+the cell is found in whichever library set is loaded. ``make handoff`` stops
+if a file holds anything but SDC commands or names a path, and ``make
+check-handoff-sdc-bad`` shows the check failing on an SDC that sources the
+shared constraints.
+
+The reference registers depend on the layout and the corner, so the files
+are written again with every run and serve that layout only. Use the file
+of the corner that is loaded. In shift mode ``test_mode`` holds every clock
+gate open, and the kit's clock-gate model then passes no clock edge in
+OpenSTA, so there the reference is the register nearest the mean of the
+flops that no gate feeds. Sign-off clocks the gated flops in that mode too.
+
+The open timer writes these files, not the layout tool. With the same
+constraints the layout tool's ``at_mean_arrival`` picks other registers,
+and in shift mode it picks gated flops that OpenSTA leaves unclocked, so its
+file would time the ports against a pin with no clock in OpenSTA. The layout
+tool also credits the clock path shared by a port's register and the
+reference register, so it reads output paths up to about 30 ps better than
+OpenSTA from the same file (``tools/README.rst``).
+
+To time the block with the hand-off alone, load one corner per session. At
+SS in OpenSTA, from the repository root, with the kit's SS cells and the
+three memory views that ``flow/platform.tcl`` lists::
+
+   source flow/settings.tcl
+   foreach lib [concat $slow_libs $macro_libs] { read_liberty $lib }
+   read_verilog build/handoff/pastelle_sa.v
+   link_design pastelle_sa
+   read_spef build/handoff/pastelle_sa_ss.spef
+   read_sdc build/handoff/sdc/func_ss.sdc
+   report_checks -path_delay min_max
+
+``make check-handoff-timing`` does this in both modes at SS and FF, and
+times the same netlist and SPEF with the project's own constraints, read
+after the SPEF. Every figure must agree within 1 ps: worst setup and hold,
+the worst path from an input and to an output, the worst path launched by
+a memory, and the worst setup and hold of every port. The check also runs
+the func SDC at SS with the setup delay of ``bc_in_data[5]`` made 5 ps
+larger, which must fail.
 
 Open items
 ----------

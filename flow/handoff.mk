@@ -3,10 +3,10 @@
 HANDOFF := build/handoff
 HANDOFF_NAMES := $(DESIGN).gds $(DESIGN).v $(DESIGN).lef \
   $(foreach corner,ss tt ff,$(DESIGN)_$(corner).lib $(DESIGN)_$(corner).spef) \
-  sdc/func.sdc sdc/shift.sdc sdc/common.sdc
+  $(foreach mode,func shift,$(foreach corner,ss tt ff,sdc/$(mode)_$(corner).sdc))
 HANDOFF_FILES := $(addprefix $(HANDOFF)/,$(HANDOFF_NAMES))
 
-.PHONY: handoff
+.PHONY: handoff check-handoff-sdc-bad
 
 handoff: $(HANDOFF)/manifest.txt
 
@@ -36,12 +36,38 @@ $(HANDOFF)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.lib
 $(HANDOFF)/$(DESIGN)_%.spef: $(VIEWS)/$(DESIGN)_%.lib
 	$(call collect,$(VIEWS)/$(DESIGN)_$*.spef)
 
-# Constraints by mode, with the shared file as the views read it
-$(HANDOFF)/sdc/func.sdc $(HANDOFF)/sdc/common.sdc: $(HANDOFF)/sdc/%: $(VIEWS)/sdc/func.sdc
-	$(call collect,$(VIEWS)/sdc/$*)
+# Constraints by mode and corner, written by the timer from the routed
+# netlist with that corner's parasitics, so that each port delay names its
+# reference register, and checked to need no other file. The open timer
+# writes them because the layout tool's timer picks other reference
+# registers than sign-off's (tools/README.rst).
+HANDOFF_SDC_NAMES := $(foreach mode,func shift,$(foreach corner,ss tt ff,$(mode)_$(corner)))
+handoff_mode = $(word 1,$(subst _, ,$(1)))
+handoff_corner = $(word 2,$(subst _, ,$(1)))
 
-$(HANDOFF)/sdc/shift.sdc: constraints/shift.sdc
-	$(call collect,$<)
+$(BUILD)/stamps/handoff_sdc_%: $(BUILD)/8_final.odb force
+	$(call stamp,$(BUILD)/final.v $(VIEWS)/$(DESIGN)_$(call handoff_corner,$*).spef constraints/$(call handoff_mode,$*).sdc \
+	  $(FUNC_SDC) flow/handoff_sdc.tcl scripts/finish_sdc.tcl checks/sdc_standalone.tcl $(SETTINGS) $(PLATFORM) tools/tools.mk,$(STA_VERSION) $*)
+
+.SECONDARY: $(foreach name,$(HANDOFF_SDC_NAMES),$(BUILD)/stamps/handoff_sdc_$(name))
+
+$(HANDOFF)/sdc/%.sdc: $(BUILD)/stamps/handoff_sdc_% $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_tt.lib $(VIEWS)/$(DESIGN)_ff.lib
+	@mkdir -p $(@D) $(BUILD)/sdc
+	STAGE_INPUT=$(BUILD)/final.v STAGE_OUTPUT=$(BUILD)/sdc/$*.sdc STAGE_SDC=constraints/$(call handoff_mode,$*).sdc \
+	  STAGE_CORNERS=$(call view_corner,$(call handoff_corner,$*)) STAGE_SPEF=$(VIEWS)/$(DESIGN)_$(call handoff_corner,$*).spef \
+	  $(STA_RUN) flow/handoff_sdc.tcl > $(LOGS)/10_handoff_sdc_$*.log 2>&1 || { tail -20 $(LOGS)/10_handoff_sdc_$*.log; exit 1; }
+	$(call unmatched,$(LOGS)/10_handoff_sdc_$*.log,$(PNR_UNMATCHED))
+	tclsh scripts/finish_sdc.tcl $(BUILD)/sdc/$*.sdc constraints/$(call handoff_mode,$*).sdc $(call handoff_corner,$*) > $@
+	tclsh checks/sdc_standalone.tcl $@
+
+# The same check on an SDC that sources other files, which must fail
+check-handoff-sdc-bad:
+	@mkdir -p $(CHECK_OUT)
+	@if tclsh checks/sdc_standalone.tcl tests/cases/handoff_sdc_source.sdc > $(CHECK_OUT)/sdc_standalone_bad.log 2>&1; then \
+	  cat $(CHECK_OUT)/sdc_standalone_bad.log; echo "stand-alone SDC check passed an SDC with source lines"; exit 1; fi
+	@cat $(CHECK_OUT)/sdc_standalone_bad.log
+	@grep -q 'source is no SDC command: source /opt/signoff/sdc.tcl' $(CHECK_OUT)/sdc_standalone_bad.log
+	@echo "stand-alone SDC check: fails on an SDC that sources the shared constraints and sign-off's procedure"
 
 # Manifest
 # Its stamp changes with the files' content, the run and the commit, so an

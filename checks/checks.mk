@@ -265,7 +265,7 @@ check-handoff-repeat:
 	$(call handoff_files,second)
 	@$(call handoff_compare,$(HANDOFF_REPEAT_OUT)/second.txt,second) || \
 	  { cat $(HANDOFF_REPEAT_OUT)/second.diff; echo "hand-off repeat check: FAIL, the files above differ between two builds"; exit 1; }
-	@sed '2s/ [0-9a-f]\{8\}/ 00000000/' $(HANDOFF_REPEAT_OUT)/second.txt > $(HANDOFF_REPEAT_OUT)/changed.txt
+	@sed '2s/[0-9a-f]\{8\}$$/00000000/' $(HANDOFF_REPEAT_OUT)/second.txt > $(HANDOFF_REPEAT_OUT)/changed.txt
 	@if $(call handoff_compare,$(HANDOFF_REPEAT_OUT)/changed.txt,changed); then \
 	  echo "hand-off repeat check passed a manifest with one hash changed"; exit 1; fi
 	@echo "hand-off repeat check: $$(($$(wc -l < $(HANDOFF_REPEAT_OUT)/first.txt) - 1)) files repeat byte for byte in two builds, and a changed hash fails"

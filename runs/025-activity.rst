@@ -85,8 +85,8 @@ which is why the mutant shows only in the 14,708 idle cycles.
 Sign-off's mutants
 ------------------
 
-``signoff run signoff/pastelle_pair.toml --only mutants -j 4`` ran again on
-this branch (942 s), with inputs identical to those of run 024. The three
+``signoff run signoff/pastelle_pair.toml --only mutants -j 4`` ran again with
+the checker in place (942 s), with inputs identical to those of run 024. The three
 mutants still survive, as they must, because sign-off's bench may not reach
 inside the DUT.
 
@@ -130,9 +130,9 @@ after the reset. The padding run leaves its last feature beat valid on the
 chain while it configures over the ring, so each instance takes 472 more
 feature beats than its 40-point tile has, up to the 512-point limit. The
 bench's model takes the same beats and no packet changes, but the feature
-RAMs are written 256 times each instead of 20. A reset drops the counts that are open, unchecked. The
-extra preload reads during a weight load are not held to a count, and the
+RAMs are written 256 times each instead of 20. A reset drops the counts
+that are open, unchecked. The extra preload reads during a weight load are not held to a count, and the
 operand and product registers of the MAC array are not checked. The checker
 runs in the project's simulator alone, not in Verilator, and only on the RTL.
-No whole sign-off and no gate simulation were run. ``check-activity`` is in
-``signoff-checks`` but not yet in ``make ci``.
+No whole sign-off and no gate simulation were run for this record.
+``check-activity`` runs in ``make ci`` and in ``make signoff``.

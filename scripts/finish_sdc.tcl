@@ -10,16 +10,29 @@ puts "# routed netlist and $corner parasitics (flow/handoff_sdc.tcl) and headed 
 puts "# scripts/finish_sdc.tcl. Port delays count from the clock pin of the register"
 puts "# nearest the mean clock arrival of the registers at $corner. Do not edit."
 
-# The writer's banner goes; every command and later comment stays as written.
+# The writer's banner goes; every command and later comment stays. The
+# writer gives the derates of library cells in an order that changes from run
+# to run, so each group of them is sorted, which keeps the file's bytes
+# repeatable and changes nothing, since each line names other cells.
 set channel [open $raw_file]
 set started 0
 set commands 0
+set derates {}
 while {[gets $channel line] >= 0} {
   if {!$started && [regexp {^\s*(#|$)} $line]} continue
   set started 1
   if {![regexp {^\s*(#|$)} $line]} { incr commands }
+  if {[regexp {^set_timing_derate .*\[get_lib_cells } $line]} {
+    lappend derates $line
+    continue
+  }
+  if {[llength $derates]} {
+    puts [join [lsort $derates] "\n"]
+    set derates {}
+  }
   puts $line
 }
+if {[llength $derates]} { puts [join [lsort $derates] "\n"] }
 close $channel
 
 if {!$commands} {

@@ -24,6 +24,7 @@ run    record      stage       setup WNS   TNS       hold WNS  overflow  markers
 012    `012`_      sign-off    +43.5 ps    0         +8.0 ps   0         0        18,217 um² (60%)
 015    `015`_      sign-off    +43.0 ps    0         +8.3 ps   0         0        18,104 um² (60%)
 018    `018`_      sign-off    +43.0 ps    0         +8.3 ps   0         0        18,104 um² (60%)
+027    `027`_      sign-off    +43.0 ps    0         +8.3 ps   0         0        18,104 um² (60%)
 =====  ==========  ==========  ==========  ========  ========  ========  =======  ================
 
 Run 001 gives synthesis's own timing with ideal clocks. Run 003 stitched the
@@ -39,15 +40,19 @@ equivalence job of CI conclusive, record `024`_ the bench runs that catch the
 last block mutant and two of the pair's and the row-of-eight reset bench, and
 record `017`_ the time of CI before and after its steps ran in lanes. Run
 018 is release 1.0: ``make signoff`` from a clean checkout of commit
-``e4381e4``, with the same layout as run 015.
+``e4381e4``, with the same layout as run 015. Record `025`_ gives the check
+of SRAM and accumulator activity that catches the pair's last three
+mutants. Run 027 is release 1.0.1, ``make signoff`` from a clean checkout of
+commit ``9832d1e`` with the same layout again; its record also gives run
+026, the attempt before it, which failed the hand-off repeat check.
 
 The pair's runs build ``pastelle_pair`` on the block's latest run. Edge slack
 is the worst over every path from ``u_west`` into ``u_east`` in the flat run,
 with 30 ps of skew either way, and the drop is sign-off's, for the chip grid.
 Run 011 took three bump points on each strap and run 014 the pair's own
 abstract with openings over the north pins. Run 016 is the pair on run 015's
-block, with no DRC marker, and run 018 the release's rebuild of it, with each
-block at its own sign-off power of 53.1 mW.
+block, with no DRC marker, and runs 018 and 027 the releases' rebuilds of it,
+with each block at its own sign-off power of 53.1 mW.
 
 =====  ==========  ==========  ==========  ============  ============  =======
 run    record      block run   edge setup  edge hold FF  drop VSS      markers
@@ -57,6 +62,7 @@ run    record      block run   edge setup  edge hold FF  drop VSS      markers
 014    `011`_      012         +427.4 ps   +53.2 ps      1.44%         0
 016    `016`_      015         +409.5 ps   +54.4 ps      1.37%         0
 018    `018`_      018         +409.5 ps   +54.4 ps      1.38%         0
+027    `027`_      027         +409.5 ps   +54.4 ps      1.38%         0
 =====  ==========  ==========  ==========  ============  ============  =======
 
 .. _001: 001-first-synthesis.rst
@@ -73,5 +79,7 @@ run    record      block run   edge setup  edge hold FF  drop VSS      markers
 .. _018: 018-release-1.0.rst
 .. _020: 020-equivalence.rst
 .. _024: 024-bench-additions.rst
+.. _025: 025-activity.rst
+.. _027: 027-release-1.0.1.rst
 .. _010: 010-pair-layout.rst
 .. _011: 011-pair-flat-timing.rst

@@ -10,15 +10,15 @@ of every instance, and runs its own supply grid on M8 and M9 over them.
 
 We check the array on ``pastelle_pair``, two abutted instances ``u_west``
 (ID 0) and ``u_east`` (ID 1) with the north wiring, the chip grid and the
-bumps that a row needs. Block figures on this page come from the block's
-run 015 and pair figures from the pair's run 016, both on the released
-outline. The release run 018 rebuilt both from a clean checkout and gave the
-same layout figures; the chip grid's drop is its own.
+bumps that a row needs. Figures on this page come from run 027, the
+``make signoff`` of release 1.0.1 (commit ``9832d1e``) from a clean
+checkout, which rebuilt the block and the pair on the released outline. Its
+layout and figures are those of release 1.0 (runs 015, 016 and 018).
 
 Outline and abutment
 --------------------
 
-The block is 124.416 um wide and 248.832 um tall (run 015). The width is 72
+The block is 124.416 um wide and 248.832 um tall (run 027). The width is 72
 steps of 1.728 um, the least common multiple of the 54 nm site and the 36,
 48 and 64 nm pitches of the vertical layers M1, M3, M5 and M7, and the height
 is exactly twice the width. Once the first instance of a row is placed on
@@ -103,7 +103,7 @@ Clocks
 Inside the block, each clock has its own tree from its north pin, and the
 insertion delay must stay at or below 350 ps at SS at every register. The
 routed block has these figures at SS (``make check-clock-figures``,
-run 015):
+run 027):
 
 ==========  =========  ========  ========  ========  =======
 clock       registers  min       mean      max       skew
@@ -117,7 +117,7 @@ neighbouring instances within 30 ps of each other. This limit comes from
 the abutted ports. Each block meets hold at every chain and scan port with
 15 ps of margin on its own side, counted from its mean clock arrival, so two
 neighbours together cover 30 ps of skew. In the pair the clock pins of the
-two instances lie within 0.2 ps of each other (run 016).
+two instances lie within 0.2 ps of each other (run 027).
 
 The flat timing below shows more room than that, because the budget counts
 the neighbour's output from its clock edge, while the real path also passes
@@ -187,12 +187,12 @@ instance's supply pins, which puts its figures on the safe side.
 =========================  ======  ======  =====  =======
 static drop                VDD     VSS     limit  run
 =========================  ======  ======  =====  =======
-inside the block           0.86%   0.83%   1%     015
-chip grid of the pair      0.98%   1.38%   2%     018
+inside the block           0.86%   0.83%   1%     027
+chip grid of the pair      0.98%   1.38%   2%     027
 =========================  ======  ======  =====  =======
 
 Sign-off puts the block's power at 53.1 mW at TT on the workload bench
-(run 015), 38.1 mW of it in the seven memories. The activity comes from a
+(run 027), 38.1 mW of it in the seven memories. The activity comes from a
 simulation without cell delays and leaves glitch power out. The memories'
 share rests on their typical-only views with 2 mW added for each, and the
 power and both drop figures are therefore estimates.
@@ -204,7 +204,7 @@ The Liberty views at SS, TT and FF come from the block's routed database.
 Each is written in a session with only its own corner loaded, from
 constraints without ``set_driving_cell``. ``make check-view-timing`` holds
 every port figure of a view within 10 ps of the routed block, and the worst
-difference is 1.9 ps at each corner (run 015).
+difference is 1.9 ps at each corner (run 027).
 
 The views include the block's clock insertion in every arc. A top level that
 times the block by its views alone therefore counts a port delay from the
@@ -237,17 +237,17 @@ as built         +439.5 ps   +169.2 ps   +84.4 ps
 30 ps early      +409.5 ps   +199.2 ps   +114.4 ps
 ===============  ==========  ==========  ==========
 
-All figures are from run 016. The same run shows the pair's own west inputs
+All figures are from run 027. The same run shows the pair's own west inputs
 and east outputs against the mean clock arrival at the port registers
 inside the instances. Their worst hold slack at FF is +11.5 ps at the inputs
 and +17.4 ps at the outputs. ``make flat-timing-bad`` repeats the check with
-120 ps of skew, which must fail. It last ran on run 014's layout, where hold
-at FF missed by 36.8 ps at 151 endpoints.
+120 ps of skew, which must fail. In run 027 hold at FF missed by 35.6 ps at
+114 endpoints.
 
 Hand-off
 --------
 
-``make handoff RUN=016`` collects what the chip takes into
+``make handoff RUN=027`` collects what the chip takes into
 ``build/handoff/``, with a manifest.
 
 ========================  ============================================================
@@ -268,9 +268,15 @@ file                      content
 Without ``RUN`` the target fails and writes no manifest.
 
 Every file is rebuilt only when the content of its inputs changes, and an
-unchanged hand-off keeps its manifest. Note that the GDS records the time it
-was written. A rebuilt GDS therefore gets a new sha256 even where its layout
-is the same.
+unchanged hand-off keeps its manifest. The GDS is written without time
+stamps, so the same layout always gives the same bytes. ``make
+check-handoff-repeat`` builds the hand-off, deletes the GDS, the timing
+views, the abstract and the SDC with their stamps, builds them again from
+the same routed database and compares the two manifests: in run 027 all 15
+files had the same sha256 in both builds. The netlist is written by the
+flow's last stage, which this check does not rerun; a whole rebuild of the
+flow from a clean checkout gave the same netlist in runs 018 and 027.
+No file of the hand-off is known to differ between builds.
 
 Hand-off constraints
 --------------------
@@ -337,20 +343,23 @@ after the SPEF. Every figure must agree within 1 ps: worst setup and hold,
 the worst path from an input and to an output, the worst path launched by
 a memory, and the worst setup and hold of every port. The check also runs
 the func SDC at SS with the setup delay of ``bc_in_data[5]`` made 5 ps
-larger, which must fail.
+larger, which must fail. In run 027 every figure agreed to 0.000 ps, 862
+figures in func mode and 836 in shift mode at each corner, and the check
+with the later input delay failed on that port alone
+(``runs/027-release-1.0.1.rst`` gives the figures side by side).
 
 Open items
 ----------
 
-The block signs off (run 015). The pair's whole sign-off (run 016) ends
-``SIGNOFF OPEN``, with every failure on the pending list. Its other checks
-pass, among them DRC and gate simulation. The items of ``signoff/pending``
+In run 027 the block signs off, with ``lock`` passing, and the pair's whole
+sign-off ends ``SIGNOFF OPEN``, with every failure on the pending list.
+Its other checks pass, among them DRC and gate simulation. The items of ``signoff/pending``
 mean this for the chip:
 
 - Sign-off cannot time the pair's outer ports from the block's views,
   because it sees no register inside a hardened block and counts the port
   budgets from the ideal clock edge (setup -128.8 ps and hold -201.2 ps at
-  the outer ports, run 016). A chip that times the block by its views meets
+  the outer ports, run 027). A chip that times the block by its views meets
   the same gap (see "Timing views"), so it should time the abutted edges
   flat, as ``make flat-timing`` does.
 - Sign-off wants a buffer at each of the pair's 424 chain ports, which are
@@ -363,12 +372,18 @@ mean this for the chip:
 
 Two weaker points stand outside the pending list. Sign-off's rtl check proves
 the netlist against the RTL, but 1,070 of its 44,462 compare points (the
-ball-query products) rest on 20,000 random cycles (run 015). The equivalence
+ball-query products) rest on 64 random runs of 20,000 cycles (run 027). The equivalence
 job of CI passes with the RTL's unknown values taken as free, so at the 13
 places where the RTL reads past the end of an array the netlist may give any
 value (record 020).
 
+With the kit's clock-gate model, OpenSTA times shift mode on the 2,778
+flops that no clock gate feeds and on none of the gated flops or memory
+paths, whichever SDC it reads. The block's own sign-off times shift mode
+in full. A chip that times shift mode in OpenSTA from the hand-off leaves
+those paths out unless its clock-gate model passes the clock.
+
 The DRC deck covers part of each die only, as sign-off draws its windows.
-The rules it judges showed no marker on 65 of the block's 325 windows
-(run 015) and on 130 of the pair's 650 (run 016). Markers in the rules that
+The rules it judges showed no marker on 65 of the block's 325 windows and
+on 130 of the pair's 650 (run 027). Markers in the rules that
 stock blocks break too are not judged.

@@ -217,11 +217,30 @@ runs more checks than in release 1.0 (activity, ring of sixteen, the
 hand-off's SDC, timing and repeat checks), and the pair's sign-off took
 3,626 s against about 3,160 s.
 
+CI
+--
+
+``.ci/run`` passed with an empty ``HOME`` in a fresh clone of commit
+``5914ca0``, whose design, flow and checks are those of the release (it adds
+a README row), after the release run had ended and with nothing else
+running. ``make ci`` took 898 s, its longest lanes being the pair's coverage
+(896 s) and bench (838 s). The flow lane now runs the ring of sixteen and
+the activity check as well, in 5 s each.
+
+::
+
+     CI step check-row-reset: 5 s, pass
+     CI step check-activity: 5 s, pass
+     CI step ci-signoff-pair: 838 s, pass
+     CI step ci-coverage-pair: 896 s, pass
+     CI total: 898 s
+     CI: every step passed
+
 Not run
 -------
 
-- Full ``make ci`` was not part of this run; its result is given under CI
-  below.
+- ``make ci`` is not part of ``make signoff``; it ran once on its own (CI
+  above).
 - The hand-off SDC at TT is written and checked to stand alone, but it was
   not timed against the project's constraints; the check covers SS and FF.
 - ``check-handoff-repeat`` does not rerun the flow's last stage, which

@@ -1,21 +1,22 @@
 # Pastelle-SA flow from RTL to GDS and timing views; a stage reruns only when
 # the sha256 of its inputs changes.
 
-DESIGN := pastelle_sa
+include flow/grades.mk
+
 BUILD := build/$(DESIGN)
 LOGS := $(BUILD)/logs
 VIEWS := $(BUILD)/views
 
 include tools/tools.mk
 
-SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(DESIGN).json"))["files"]))')
-SETTINGS := flow/settings.tcl
+SOURCES := $(call json_field,$(DESIGN_FILE)," ".join(d["files"]))
 PLATFORM := flow/platform.tcl
 FUNC_SDC := constraints/func.sdc constraints/common.sdc /opt/signoff/sdc.tcl
-LIBRARY := flow/load.tcl flow/constraints.tcl flow/checks.tcl flow/save.tcl flow/extract.tcl $(SETTINGS) $(PLATFORM)
+SETTINGS_FILES := $(sort flow/settings.tcl $(SETTINGS))
+LIBRARY := flow/load.tcl flow/constraints.tcl flow/checks.tcl flow/save.tcl flow/extract.tcl $(SETTINGS_FILES) $(PLATFORM)
 
 export FLOW_SETTINGS := $(SETTINGS)
-export DESIGN_TOP := $(DESIGN)
+export DESIGN_TOP := $(TOP)
 
 .PHONY: synth floorplan place cts route final views ci-flow outline clean force
 .DELETE_ON_ERROR:
@@ -33,7 +34,7 @@ ci-flow: place
 # Stamps hold the sha256 of a stage's inputs and change only with them
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@{ sha256sum $(1); echo '$(2)'; echo 'clk $(CLK_PERIOD_PS)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -73,9 +74,33 @@ $(eval $(call layout_stage,4_global_place,$(BUILD)/3_scan.odb,flow/global_place.
 $(eval $(call layout_stage,5_place,$(BUILD)/4_global_place.odb,flow/place.tcl))
 $(eval $(call layout_stage,6_cts,$(BUILD)/5_place.odb,flow/cts.tcl flow/scan_stitch.tcl scripts/clock_report.tcl,slow fast))
 $(eval $(call layout_stage,7_route,$(BUILD)/6_cts.odb,flow/route.tcl scripts/clock_report.tcl,slow fast))
+ifeq ($(GRADE),1067)
 $(eval $(call layout_stage,7_eco_shift,$(BUILD)/7_route.odb,flow/eco.tcl,slow fast,constraints/shift.sdc))
 $(eval $(call layout_stage,7_eco,$(BUILD)/7_eco_shift.odb,flow/eco.tcl,slow fast))
 $(eval $(call layout_stage,8_final,$(BUILD)/7_eco.odb,flow/final.tcl scripts/clock_report.tcl,slow fast))
+else
+# 1.2 GHz: the Vt and sizing plan on the routed block comes before the
+# scan-shift ECO, so that shift-mode hold repair sees the final cells; the
+# functional ECO repairs setup below its margin, a hold-only shift pass
+# follows it, and the final stage reports both modes at SS and FF.
+$(eval $(call layout_stage,7_vt,$(BUILD)/7_route.odb,flow/vt_plan.tcl,slow fast))
+$(eval $(call layout_stage,7_eco_shift,$(BUILD)/7_vt.odb,flow/eco.tcl,slow fast,constraints/shift.sdc))
+$(eval $(call layout_stage,7_eco,$(BUILD)/7_eco_shift.odb,flow/eco.tcl,slow fast))
+$(eval $(call layout_stage,7_eco_shift_hold,$(BUILD)/7_eco.odb,flow/eco.tcl,slow fast,constraints/shift.sdc))
+$(eval $(call layout_stage,8_final,$(BUILD)/7_eco_shift_hold.odb,flow/final.tcl scripts/clock_report.tcl,slow fast))
+
+final: $(BUILD)/8_final_modes.txt
+
+$(BUILD)/8_final_modes.txt: $(BUILD)/8_final.odb flow/mode_report.tcl constraints/shift.sdc
+	@for mode in func shift; do \
+	  STAGE_INPUT=$(BUILD)/8_final.odb STAGE_OUTPUT=$(BUILD)/8_final_$$mode STAGE_SDC=constraints/$$mode.sdc STAGE_CORNERS="slow fast" \
+	    $(PNR_RUN) flow/mode_report.tcl > $(LOGS)/8_final_$$mode.log 2>&1 || { tail -20 $(LOGS)/8_final_$$mode.log; exit 1; }; \
+	  grep '^MODE' $(LOGS)/8_final_$$mode.log; \
+	done > $@.new
+	@test $$(grep -c '^MODE' $@.new) -eq 4 || { cat $@.new; echo "final mode report: expected four lines"; exit 1; }
+	@mv $@.new $@
+	@cat $@
+endif
 
 # GDS: the routed DEF with the cells' layouts. The memories have none and
 # stay empty cells.
@@ -87,7 +112,7 @@ $(BUILD)/stamps/gds: $(BUILD)/8_final.odb force
 	$(call stamp,$(BUILD)/8_final.odb scripts/gds_merge.py flow/list.tcl $(PLATFORM),$(GDS_CELLS))
 
 $(BUILD)/final.gds: $(BUILD)/stamps/gds
-	klayout -zz -r scripts/gds_merge.py -rd design=$(BUILD)/final.def -rd top=$(DESIGN) \
+	klayout -zz -r scripts/gds_merge.py -rd design=$(BUILD)/final.def -rd top=$(TOP) \
 	  -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd lefs="$(GDS_LEFS)" \
 	  -rd cells="$(GDS_CELLS)" -rd allow_empty='fake.*' -rd out=$@ > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
 

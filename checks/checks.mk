@@ -1,14 +1,17 @@
 # Project checks beside sign-off: bench runs, the four-state reset check, the
 # target check on the layout, equivalence, and the CI and sign-off entry points.
 
-CHECK_OUT := build/checks
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/pastelle_sa.json"))["files"]))')
+CHECK_OUT := build/checks$(GRADE_SUFFIX)
+RTL_FILES := $(call json_field,$(DESIGN_FILE)," ".join(d["files"]))
+# The benches' clk period, as sign-off's bench of the grade gives it
+BENCH_PERIOD := +period_ns=$(call json_field,$(DESIGN_FILE),next(c["period_ns"] for c in d["clocks"] if c["port"] == "clk"))
 MODEL_FILES := models/fakeram_256x128.v models/fakeram7_64x256.v models/fakeregfile_128x64.v models/icg_cell_model.v
 
 .PHONY: check-reset-x check-assertions check-row-reset check-activity check-targets check-targets-floorplan ci ci-early signoff signoff-block signoff-pair signoff-checks \
   check-scan-shift check-scan-shift-bad check-vt-share check-clock-figures check-view-timing check-layout check-handoff-timing check-handoff-timing-bad \
   check-handoff-repeat \
-  ci-signoff-block ci-mutants-block ci-signoff-pair ci-coverage-pair ci-lane-block ci-lane-pair-bench ci-lane-pair-coverage ci-lane-flow
+  ci-signoff-block ci-mutants-block ci-signoff-pair ci-coverage-pair ci-lane-block ci-lane-pair-bench ci-lane-pair-coverage ci-lane-flow \
+  signoff-block-run signoff-pair-run signoff-inputs signoff-checks-beside check-handoff-release check-handoff-grade check-pair-grade
 
 # Four-state reset check, and the same run with an unknown chain input, which must fail
 check-reset-x:
@@ -63,8 +66,8 @@ check-row-reset:
 # three surviving mutants put in, which must fail with its own line
 ACTIVITY_OUT := $(CHECK_OUT)/activity
 ACTIVITY_RUNS := workload basic
-PAIR_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-ACTIVITY_RUN = $(PIN) $(SIM_RUN) --threads $(THREADS) --top pastelle_pair_tb
+PAIR_RTL_FILES := $(call json_field,$(PAIR_DESIGN_FILE)," ".join(d["files"]))
+ACTIVITY_RUN = $(PIN) $(SIM_RUN) --threads $(THREADS) --top pastelle_pair_tb $(BENCH_PERIOD)
 ACTIVITY_UNIT := pastelle_pair_tb.dut.u_west
 
 # Bad input $(1): sed script tests/cases/stuck_$(1).sed on rtl/$(2).sv, which
@@ -122,7 +125,7 @@ check-targets: check-targets-floorplan $(basename $(TARGET_DEF)).odb
 FINAL_DEF ?= $(BUILD)/final.def
 FINAL_NETLIST ?= $(BUILD)/final.v
 FINAL_SPEF ?= $(BUILD)/8_final.spef
-LAYOUT_CHECK = FLOW_SETTINGS=flow/settings.tcl $(PNR_RUN)
+LAYOUT_CHECK = FLOW_SETTINGS=$(SETTINGS) $(PNR_RUN)
 need_files = @for file in $(1); do test -s $$file || { echo "$@: FAIL, $$file is missing"; exit 1; }; done
 
 check-layout: check-scan-shift check-scan-shift-bad check-vt-share check-clock-figures check-view-timing
@@ -185,7 +188,7 @@ check-clock-figures:
 
 # Port timing of each corner's view against the routed block, and an SS view
 # with one port's setup raised by 25 ps
-VIEW_CHECK = CHECK_OUT=$(CHECK_OUT) CHECK_DEF=$(FINAL_DEF) CHECK_SDC=$(VIEWS)/sdc/func.sdc DESIGN_TOP=$(DESIGN) $(LAYOUT_CHECK) checks/view_timing.tcl
+VIEW_CHECK = CHECK_OUT=$(CHECK_OUT) CHECK_DEF=$(FINAL_DEF) CHECK_SDC=$(VIEWS)/sdc/func.sdc DESIGN_TOP=$(TOP) $(LAYOUT_CHECK) checks/view_timing.tcl
 
 check-view-timing:
 	@mkdir -p $(CHECK_OUT)
@@ -212,7 +215,7 @@ check-view-timing:
 HANDOFF_TIMING_OUT := $(CHECK_OUT)/handoff_timing
 HANDOFF_TIMING_FILES = $(HANDOFF)/$(DESIGN).v $(foreach corner,ss ff,$(HANDOFF)/$(DESIGN)_$(corner).spef \
   $(HANDOFF)/sdc/func_$(corner).sdc $(HANDOFF)/sdc/shift_$(corner).sdc)
-HANDOFF_TIMING_SESSION = CHECK_SIDE=$$side CHECK_CORNER=$$corner CHECK_NETLIST=$(HANDOFF)/$(DESIGN).v \
+HANDOFF_TIMING_SESSION = CHECK_SIDE=$$side CHECK_CORNER=$$corner CHECK_NETLIST=$(HANDOFF)/$(DESIGN).v DESIGN_TOP=$(DESIGN) \
   CHECK_SPEF=$(HANDOFF)/$(DESIGN)_$$corner.spef $(STA_RUN) checks/handoff_timing.tcl
 
 check-handoff-timing:
@@ -270,6 +273,27 @@ check-handoff-repeat:
 	  echo "hand-off repeat check passed a manifest with one hash changed"; exit 1; fi
 	@echo "hand-off repeat check: $$(($$(wc -l < $(HANDOFF_REPEAT_OUT)/first.txt) - 1)) files repeat byte for byte in two builds, and a changed hash fails"
 
+# The 1.067 GHz hand-off against release 1.0.1's: the file lines of the
+# manifest of run 027 (checks/release-1.0.1-manifest.txt, copied from that
+# run's build/handoff/manifest.txt and listed in runs/027-release-1.0.1.rst)
+# must repeat, size and sha256 of all 15 files. A copy with one hash changed
+# must fail the comparison.
+RELEASE_MANIFEST := checks/release-1.0.1-manifest.txt
+RELEASE_OUT := $(CHECK_OUT)/handoff_release
+
+check-handoff-release:
+	@test "$(GRADE)" = 1067 || { echo "check-handoff-release: the 1.067 GHz grade only"; exit 1; }
+	@mkdir -p $(RELEASE_OUT)
+	$(MAKE) --no-print-directory handoff RUN=$(or $(RUN),release-check) > $(RELEASE_OUT)/handoff.log 2>&1 || { tail -20 $(RELEASE_OUT)/handoff.log; exit 1; }
+	sed -n '/^file bytes sha256/,$$p' $(HANDOFF)/manifest.txt > $(RELEASE_OUT)/built.txt
+	@diff $(RELEASE_MANIFEST) $(RELEASE_OUT)/built.txt > $(RELEASE_OUT)/built.diff || \
+	  { cat $(RELEASE_OUT)/built.diff; echo "HANDOFF RELEASE FAIL: the files above differ from release 1.0.1"; exit 1; }
+	@test $$(wc -l < $(RELEASE_OUT)/built.txt) -eq 16 || { echo "HANDOFF RELEASE FAIL: expected 15 files"; exit 1; }
+	@sed '3s/[0-9a-f]\{8\}$$/00000000/' $(RELEASE_OUT)/built.txt > $(RELEASE_OUT)/changed.txt
+	@if diff $(RELEASE_MANIFEST) $(RELEASE_OUT)/changed.txt > $(RELEASE_OUT)/changed.diff; then \
+	  echo "hand-off release check passed a manifest with one hash changed"; exit 1; fi
+	@echo "HANDOFF RELEASE PASS: all 15 files equal release 1.0.1's (run 027) byte for byte, and a changed hash fails"
+
 # CI: sign-off's source checks at both levels, the flow through the clock
 # tree with its checks, equivalence, and sign-off's early checks. Four lanes
 # run side by side, each on its own share of the cores and each step timed.
@@ -283,21 +307,29 @@ EARLY_DEF ?= $(BUILD)/6_cts.def
 PAIR_SYNTH ?= $(PAIR_BUILD)/synth.v
 CI_OUT := build/signoff-ci
 
+# Sign-off's source checks of the grade; the 1.2 GHz block has the same RTL
+# and mutants, so its coverage and mutants run at the 1.067 GHz grade only.
+CI_BLOCK_CHECKS := $(if $(GRADE_SUFFIX),lock,design,bench,lock,design,bench,coverage)
+
 ci-signoff-block:
-	$(PIN) signoff run signoff/pastelle_sa.toml --only lock,design,bench,coverage -j $(THREADS) --out $(CI_OUT)/pastelle_sa
+	$(PIN) signoff run signoff/$(DESIGN).toml --only $(CI_BLOCK_CHECKS) -j $(THREADS) --out $(CI_OUT)/$(DESIGN)
 
 ci-mutants-block:
-	$(PIN) signoff run signoff/pastelle_sa.toml --only mutants -j $(THREADS) --out $(CI_OUT)/pastelle_sa.mutants
+	$(PIN) signoff run signoff/$(DESIGN).toml --only mutants -j $(THREADS) --out $(CI_OUT)/$(DESIGN).mutants
 
 ci-signoff-pair:
-	$(PIN) signoff run signoff/pastelle_pair.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/pastelle_pair
+	$(PIN) signoff run signoff/$(PAIR).toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/$(PAIR)
 
 ci-coverage-pair:
-	$(PIN) signoff run signoff/pastelle_pair.toml --only coverage -j $(THREADS) --out $(CI_OUT)/pastelle_pair.coverage
+	$(PIN) signoff run signoff/$(PAIR).toml --only coverage -j $(THREADS) --out $(CI_OUT)/$(PAIR).coverage
 
 ci-early: $(basename $(EARLY_DEF)).odb views pair-abstract pair-synth
-	$(PIN) signoff run signoff/pastelle_sa.toml --early $(EARLY_DEF) -j $(THREADS) --out $(CI_OUT)/pastelle_sa.early
-	$(PIN) signoff run signoff/pastelle_pair.toml --early $(PAIR_SYNTH) -j $(THREADS) --out $(CI_OUT)/pastelle_pair.early
+	$(PIN) signoff run signoff/$(DESIGN).toml --early $(EARLY_DEF) -j $(THREADS) --out $(CI_OUT)/$(DESIGN).early
+	$(PIN) signoff run signoff/$(PAIR).toml --early $(PAIR_SYNTH) -j $(THREADS) --out $(CI_OUT)/$(PAIR).early
+
+# A step named NAME-at-1200 is step NAME at the 1.2 GHz grade
+%-at-1200:
+	$(MAKE) --no-print-directory GRADE=1200 $*
 
 # One lane: its steps in order, each timed, stopping at the first failure.
 # A step runs serially, because the pair's abstract reads the block's
@@ -311,9 +343,11 @@ ci_lane = @for step in $(1); do \
 	  [ $$status -eq 0 ] || exit 1; \
 	done
 
-# Lanes by fifteenths of the cores
+# Lanes by fifteenths of the cores. The 1.2 GHz grade adds the block's
+# lock, design and bench (the bench at 0.8333 ns), its flow with the target
+# check, and the early checks of both its levels.
 ci-lane-block:
-	$(call ci_lane,ci-mutants-block ci-signoff-block,0,5)
+	$(call ci_lane,ci-mutants-block ci-signoff-block ci-signoff-block-at-1200,0,5)
 
 ci-lane-pair-bench:
 	$(call ci_lane,ci-signoff-pair,5,8)
@@ -322,7 +356,8 @@ ci-lane-pair-coverage:
 	$(call ci_lane,ci-coverage-pair,8,11)
 
 ci-lane-flow:
-	$(call ci_lane,ci-flow check-targets check-reset-x check-assertions check-row-reset check-activity equiv ci-early,11,15)
+	$(call ci_lane,ci-flow check-targets check-reset-x check-assertions check-row-reset check-activity equiv ci-early \
+	  ci-flow-at-1200 check-targets-at-1200 ci-early-at-1200,11,15)
 
 CI_LANES := ci-lane-block ci-lane-pair-bench ci-lane-pair-coverage ci-lane-flow
 
@@ -333,25 +368,70 @@ ci:
 	  echo "CI total: $$(( $$(date +%s) - start )) s"; \
 	  [ $$status -eq 0 ] && echo "CI: every step passed" || { echo "CI: FAIL"; exit 1; }
 
-# Sign-off: every level rebuilt to GDS and views, the sign-off command at each
-# level, one at a time, and the project's own checks. Every part runs, and the
-# target fails if any part failed. Each passing level's figures go into
-# runs/signoff.csv, to be committed (SIGNOFF_RECORD= leaves the file alone).
+# Sign-off: every level of both grades rebuilt to GDS and views, the sign-off
+# command at each level, one at a time, and the project's own checks. Every
+# part runs, and the target fails if any part failed. Each passing level's
+# figures go into runs/signoff.csv, to be committed (SIGNOFF_RECORD= leaves
+# the file alone).
 SIGNOFF_RECORD ?= --record
 
 signoff-block: final views
-	$(PIN) signoff run signoff/pastelle_sa.toml $(SIGNOFF_RECORD) -j $(THREADS)
+	$(MAKE) --no-print-directory signoff-block-run
 
 signoff-pair: pair
-	$(PIN) signoff run signoff/pastelle_pair.toml $(SIGNOFF_RECORD) -j $(THREADS)
+	$(MAKE) --no-print-directory signoff-pair-run
 
-signoff-checks: final views pair $(HANDOFF_TIMING_FILES)
-	$(MAKE) -k check-reset-x check-assertions check-row-reset check-activity check-targets check-layout flat-timing flat-timing-bad \
-	  check-handoff-sdc-bad check-handoff-timing check-handoff-timing-bad check-handoff-repeat
+# The sign-off command alone, on what the flow has built
+signoff-block-run:
+	$(PIN) signoff run signoff/$(DESIGN).toml $(SIGNOFF_RECORD) -j $(THREADS)
+
+signoff-pair-run:
+	$(PIN) signoff run signoff/$(PAIR).toml $(SIGNOFF_RECORD) -j $(THREADS)
+
+# The project's checks of one grade. The reset, assertion and row checks
+# simulate the RTL alone, which is the same at both grades, and run at the
+# 1.067 GHz grade only; the release check compares the 1.067 GHz hand-off
+# with release 1.0.1's. The repeat check deletes and rebuilds the views and
+# the GDS, so it never runs beside the sign-off command.
+SIGNOFF_CHECKS := check-activity check-targets check-layout flat-timing flat-timing-bad \
+  check-handoff-sdc-bad check-handoff-timing check-handoff-timing-bad check-handoff-grade check-pair-grade \
+  $(if $(GRADE_SUFFIX),,check-reset-x check-assertions check-row-reset check-handoff-release)
+
+signoff-inputs: final views pair $(HANDOFF_FILES)
+
+signoff-checks: signoff-inputs
+	$(MAKE) -k $(SIGNOFF_CHECKS) check-handoff-repeat
+
+signoff-checks-beside:
+	$(MAKE) -k $(SIGNOFF_CHECKS)
+
+# Both grades. Their layouts and hand-off files are built side by side, each
+# on its share of the cores. The sign-off command then runs at one level at a
+# time on the first share, while the project's checks of each grade run on
+# the second; the hand-off repeat checks of both grades come last.
+SIGNOFF_CPUS_A := $(call CI_LANE_CPUS,0,8)
+SIGNOFF_CPUS_B := $(call CI_LANE_CPUS,8,15)
+SIGNOFF_THREADS_A := $(call CI_LANE_THREADS,0,8)
+SIGNOFF_THREADS_B := $(call CI_LANE_THREADS,8,15)
+signoff_part = $(MAKE) --no-print-directory GRADE=$(1) $(2) CPUS=$(3) THREADS=$(4) > build/signoff-$(1)-$(2).log 2>&1; \
+	  status=$$?; cat build/signoff-$(1)-$(2).log; \
+	  echo "make signoff: $(2) at grade $(1) $$( [ $$status -eq 0 ] && echo passed || echo FAILED) at $$(date +%T)"; exit $$status
 
 signoff:
-	@status=0; \
-	  for part in signoff-block signoff-pair signoff-checks; do \
-	    $(MAKE) --no-print-directory $$part || { echo "make signoff: $$part FAILED"; status=1; }; \
-	  done; \
+	@mkdir -p build
+	@status=0; start=$$(date +%s); echo "make signoff: started at $$(date +%T)"; \
+	  ( $(call signoff_part,1067,signoff-inputs,$(SIGNOFF_CPUS_A),$(SIGNOFF_THREADS_A)) ) & first=$$!; \
+	  ( $(call signoff_part,1200,signoff-inputs,$(SIGNOFF_CPUS_B),$(SIGNOFF_THREADS_B)) ) & second=$$!; \
+	  wait $$first || status=1; wait $$second || status=1; \
+	  ( status=0; for grade in $(GRADES); do \
+	      ( $(call signoff_part,$$grade,signoff-checks-beside,$(SIGNOFF_CPUS_B),$(SIGNOFF_THREADS_B)) ) || status=1; \
+	    done; exit $$status ) & checks=$$!; \
+	  for part in signoff-block-run signoff-pair-run; do for grade in $(GRADES); do \
+	    ( $(call signoff_part,$$grade,$$part,$(SIGNOFF_CPUS_A),$(SIGNOFF_THREADS_A)) ) || status=1; \
+	  done; done; \
+	  wait $$checks || status=1; \
+	  ( $(call signoff_part,1067,check-handoff-repeat,$(SIGNOFF_CPUS_A),$(SIGNOFF_THREADS_A)) ) & first=$$!; \
+	  ( $(call signoff_part,1200,check-handoff-repeat,$(SIGNOFF_CPUS_B),$(SIGNOFF_THREADS_B)) ) & second=$$!; \
+	  wait $$first || status=1; wait $$second || status=1; \
+	  echo "make signoff: $$(( $$(date +%s) - start )) s, $$( [ $$status -eq 0 ] && echo 'every part passed' || echo 'FAILED')"; \
 	  exit $$status

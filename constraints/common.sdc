@@ -17,18 +17,21 @@ set_timing_derate -late 1.10 -cell_delay $memory_cells
 
 # Crossings between clk and ring_clk
 # Each bit enters the other domain through a two-stage synchronizer, so its
-# path needs only a bound on delay (one clk period), not a phase relation.
-set_max_delay 937.5 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_cells -hierarchical *u_core_sync.first_stage*]
-set_max_delay 937.5 -ignore_clock_latency -from [get_clocks clk] -to [get_cells -hierarchical *u_ring_sync.first_stage*]
+# path needs only a bound on delay, not a phase relation. The bound is one
+# functional clk period of the speed grade (937.5 or 833.3 ps) in every mode.
+set clk_period $::env(CLK_PERIOD_PS)
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_cells -hierarchical *u_core_sync.first_stage*]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_cells -hierarchical *u_ring_sync.first_stage*]
 
 # Synchronizer inputs have no hold relation to the capturing clock.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_cells -hierarchical *u_core_sync.first_stage*]
 set_false_path -hold -from [get_clocks clk] -to [get_cells -hierarchical *u_ring_sync.first_stage*]
 
 # ring_config and clear_mask are held stable by the ring while their request
-# is up, and clk samples them only after the request has crossed. The bound
-# keeps their skew well under the two synchronizer cycles.
-set_max_delay 937.5 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_cells -hierarchical {*u_cdc.staging_config* *u_cdc.sticky_status*}]
+# is up, and clk samples them only after the request has crossed. The bound,
+# one clk period, keeps their skew under the two clk cycles of the
+# request's synchronizer.
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_cells -hierarchical {*u_cdc.staging_config* *u_cdc.sticky_status*}]
 
 # The qualified bus is sampled while it stands still, so it has no hold relation.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_cells -hierarchical {*u_cdc.staging_config* *u_cdc.sticky_status*}]

@@ -1,7 +1,10 @@
 # Pastelle-SA functional mode
 
 # Clocks
-create_clock -name clk -period 937.5 [get_ports clk]
+# The clk period in ps is the speed grade's (937.5 at 1.067 GHz, 833.3 at
+# 1.2 GHz), from the grade's design file through make or sign-off's vars.
+set clk_period $::env(CLK_PERIOD_PS)
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name ring_clk -period 4000 [get_ports ring_clk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -44,14 +47,16 @@ set_input_delay {*}$core_outside 0 [get_ports {rst_n inst_id*}]
 set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
 
 # rst_n and ring_rst_n are asynchronous at the pins and each enters its
-# domain through a two-stage synchronizer, so the path is only bounded.
-set_max_delay 937.5 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# domain through a two-stage synchronizer, so the path is only bounded, by
+# one clk period of the grade.
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 
 # No hold relation exists for an asynchronous reset input.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
-# inst_id is tied at the top level and never changes while the block runs.
-set_max_delay 937.5 -ignore_clock_latency -from [get_ports inst_id*]
+# inst_id is tied at the top level and never changes while the block runs;
+# its bound is one clk period of the grade.
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports inst_id*]
 
 # A tied input has no hold relation either.
 set_false_path -hold -from [get_ports inst_id*]

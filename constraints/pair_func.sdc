@@ -1,7 +1,9 @@
 # Pastelle-SA pair, functional mode
 
 # Clocks
-create_clock -name clk -period 937.5 [get_ports clk]
+# The clk period in ps is the speed grade's, as in the block's constraints.
+set clk_period $::env(CLK_PERIOD_PS)
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name ring_clk -period 4000 [get_ports ring_clk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -47,8 +49,9 @@ set_input_delay {*}$core_outside 0 [get_ports {west_rst_n east_rst_n}]
 set_input_delay {*}$ring_outside 0 [get_ports {west_ring_rst_n east_ring_rst_n}]
 
 # Each reset is asynchronous at the instance pins and enters its domain
-# through a two-stage synchronizer, so the path is only bounded.
-set_max_delay 937.5 -ignore_clock_latency -from [get_ports {west_rst_n east_rst_n west_ring_rst_n east_ring_rst_n}]
+# through a two-stage synchronizer, so the path is only bounded, by one clk
+# period of the grade.
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {west_rst_n east_rst_n west_ring_rst_n east_ring_rst_n}]
 
 # No hold relation exists for an asynchronous reset input.
 set_false_path -hold -from [get_ports {west_rst_n east_rst_n west_ring_rst_n east_ring_rst_n}]

@@ -42,18 +42,30 @@ set setup_before [worst_slack max]
 set hold_before [worst_slack min]
 set limits_before [limit_violations]
 puts "$mode before: setup $setup_before, hold $hold_before, limit violations $limits_before, nets at router markers [llength $marked_nets]"
-set timing_faults [expr {$setup_before < 0 || $hold_before < $eco_hold_margin || $limits_before > 0}]
+# The 1.2 GHz grade repairs setup under a margin, and its shift pass after
+# the functional ECO (stage 7_eco_shift_hold) repairs hold alone.
+set setup_floor 0
+if {[info exists eco_setup_margin]} { set setup_floor $eco_setup_margin }
+set hold_only [string match *_hold [file tail $stage]]
+if {$hold_only} {
+  set timing_faults [expr {$hold_before < $eco_hold_margin}]
+} else {
+  set timing_faults [expr {$setup_before < $setup_floor || $hold_before < $eco_hold_margin || $limits_before > 0}]
+}
 
 if {$timing_faults || [llength $marked_nets]} {
   # One round: take the fill out, repair on extracted wires, place the new
   # cells, route the changed nets and those at markers anew, and fill again.
   remove_fillers
   global_route -start_incremental
-  if {$timing_faults} {
+  if {$timing_faults && $hold_only} {
+    repair_timing -hold -hold_margin $eco_hold_margin
+    detailed_placement
+  } elseif {$timing_faults} {
     unset_case_analysis [get_ports {scan_en test_mode}]
     repair_design
     set_case_analysis $test_value [get_ports {scan_en test_mode}]
-    if {$setup_before < 0} { repair_timing -setup -setup_margin 0 }
+    if {$setup_before < $setup_floor} { repair_timing -setup -setup_margin $setup_floor }
     repair_timing -hold -hold_margin $eco_hold_margin
     detailed_placement
   }

@@ -6,13 +6,16 @@ synth = "build/pastelle_pair/synth.v"
 def = "build/pastelle_pair/final.def"
 gds = "build/pastelle_pair/final.gds"
 
+# The constraints read the grade's clk period in ps (flow/grades.mk)
 [[mode]]
 name = "func"
 sdc = ["constraints/pair_func.sdc"]
+vars = { CLK_PERIOD_PS = "937.5" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/pair_shift.sdc"]
+vars = { CLK_PERIOD_PS = "937.5" }
 
 # The hardened block, from its own run. The LEF is the pair's abstract of the
 # block's final database, closed like the views but open above the north

@@ -6,13 +6,16 @@ synth = "build/pastelle_sa/synth.v"
 def = "build/pastelle_sa/final.def"
 gds = "build/pastelle_sa/final.gds"
 
+# The constraints read the grade's clk period in ps (flow/grades.mk)
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CLK_PERIOD_PS = "937.5" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { CLK_PERIOD_PS = "937.5" }
 
 # Memories: the kit's views with our own behavioural models
 [[macro]]

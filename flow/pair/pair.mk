@@ -1,23 +1,24 @@
 # Pastelle-SA pair: two abutted instances of the hardened block with the
 # north channel and the chip grid, and flat timing across the shared edge
 
-PAIR := pastelle_pair
+# PAIR, PAIR_TOP, PAIR_DESIGN_FILE and PAIR_SETTINGS follow the grade
+# (flow/grades.mk), and so does the block below it: its build folder, views
+# and power.
 PAIR_BUILD := build/$(PAIR)
 PAIR_LOGS := $(PAIR_BUILD)/logs
-BLOCK_BUILD := build/pastelle_sa
+BLOCK_BUILD := build/$(DESIGN)
 BLOCK_VIEWS := $(BLOCK_BUILD)/views
-PAIR_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-PAIR_SETTINGS := flow/pair/settings.tcl
+PAIR_SOURCES := $(call json_field,$(PAIR_DESIGN_FILE)," ".join(d["files"]))
 PAIR_FUNC_SDC := constraints/pair_func.sdc constraints/pair_common.sdc /opt/signoff/sdc.tcl
-PAIR_LIBRARY := flow/pair/load.tcl flow/pair/bumps.tcl $(PAIR_SETTINGS) flow/platform.tcl flow/save.tcl flow/extract.tcl flow/checks.tcl
+PAIR_LIBRARY := flow/pair/load.tcl flow/pair/bumps.tcl $(sort flow/pair/settings.tcl $(PAIR_SETTINGS)) flow/platform.tcl flow/save.tcl flow/extract.tcl flow/checks.tcl
 
 # The block's views at three corners, and an abstract of the block that is
 # open above its north pins, where the pair's wires reach them. The block's
 # files enter the stamps only, never as prerequisites, so that no pair target
 # starts the block's own flow.
-PAIR_BLOCK_LIBS := $(foreach corner,ss tt ff,$(BLOCK_VIEWS)/pastelle_sa_$(corner).lib)
-PAIR_BLOCK_LEF := $(PAIR_BUILD)/block/pastelle_sa.lef
-PAIR_ENV = FLOW_SETTINGS=$(PAIR_SETTINGS) DESIGN_TOP=$(PAIR) BLOCK_VIEWS=$(BLOCK_VIEWS) BLOCK_LEF=$(PAIR_BLOCK_LEF)
+PAIR_BLOCK_LIBS := $(foreach corner,ss tt ff,$(BLOCK_VIEWS)/$(DESIGN)_$(corner).lib)
+PAIR_BLOCK_LEF := $(PAIR_BUILD)/block/$(TOP).lef
+PAIR_ENV = FLOW_SETTINGS=$(PAIR_SETTINGS) DESIGN_TOP=$(PAIR_TOP) BLOCK_NAME=$(DESIGN) BLOCK_VIEWS=$(BLOCK_VIEWS) BLOCK_LEF=$(PAIR_BLOCK_LEF)
 
 .PHONY: pair pair-abstract pair-synth pair-floorplan pair-route pair-final flat-timing flat-timing-bad
 
@@ -38,12 +39,12 @@ $(PAIR_BLOCK_LEF): $(PAIR_BUILD)/stamps/block
 
 # Synthesis: the pair's own cells around the block, which stays an instance
 $(PAIR_BUILD)/stamps/synth: $(PAIR_BLOCK_LEF) force
-	$(call stamp,$(PAIR_SOURCES) $(PAIR_SYNTH_SCRIPT) $(PAIR_FUNC_SDC) $(BLOCK_VIEWS)/pastelle_sa_ss.lib $(PAIR_BLOCK_LEF) flow/platform.tcl tools/tools.mk,$(SYNTH_VERSION))
+	$(call stamp,$(PAIR_SOURCES) $(PAIR_SYNTH_SCRIPT) $(PAIR_FUNC_SDC) $(BLOCK_VIEWS)/$(DESIGN)_ss.lib $(PAIR_BLOCK_LEF) flow/platform.tcl tools/tools.mk,$(SYNTH_VERSION))
 
 $(PAIR_BUILD)/synth.v: $(PAIR_BUILD)/stamps/synth
 	@mkdir -p $(PAIR_LOGS)
-	SYNTH_PLATFORM=flow/platform.tcl DESIGN_TOP=$(PAIR) SYNTH_DIR=$(PAIR_BUILD) SYNTH_SDC=constraints/pair_func.sdc SYNTH_SOURCES="$(PAIR_SOURCES)" \
-	  SYNTH_BLOCK_LIB=$(BLOCK_VIEWS)/pastelle_sa_ss.lib SYNTH_BLOCK_LEF=$(PAIR_BLOCK_LEF) \
+	SYNTH_PLATFORM=flow/platform.tcl DESIGN_TOP=$(PAIR_TOP) SYNTH_DIR=$(PAIR_BUILD) SYNTH_SDC=constraints/pair_func.sdc SYNTH_SOURCES="$(PAIR_SOURCES)" \
+	  SYNTH_BLOCK_LIB=$(BLOCK_VIEWS)/$(DESIGN)_ss.lib SYNTH_BLOCK_LEF=$(PAIR_BLOCK_LEF) \
 	  $(PAIR_SYNTH_RUN) > $(PAIR_LOGS)/1_synth.log 2>&1 || { tail -20 $(PAIR_LOGS)/1_synth.log; exit 1; }
 	$(call unmatched,$(PAIR_LOGS)/1_synth.log,$(SYNTH_UNMATCHED))
 
@@ -67,11 +68,11 @@ $(eval $(call pair_stage,4_final,$(PAIR_BUILD)/3_route.odb,flow/pair/final.tcl,s
 $(PAIR_BUILD)/stamps/gds: $(PAIR_BUILD)/4_final.odb force
 	$(call stamp,$(PAIR_BUILD)/final.def $(BLOCK_BUILD)/final.gds scripts/gds_merge.py,)
 
-PAIR_GDS_LEFS = $(abspath $(shell BLOCK_LEF=$(PAIR_BLOCK_LEF) STAGE_LIST=lefs tclsh flow/pair/list.tcl))
-PAIR_GDS_CELLS = $(shell STAGE_LIST=cell_gds tclsh flow/pair/list.tcl) $(BLOCK_BUILD)/final.gds
+PAIR_GDS_LEFS = $(abspath $(shell $(PAIR_ENV) STAGE_LIST=lefs tclsh flow/pair/list.tcl))
+PAIR_GDS_CELLS = $(shell $(PAIR_ENV) STAGE_LIST=cell_gds tclsh flow/pair/list.tcl) $(BLOCK_BUILD)/final.gds
 
 $(PAIR_BUILD)/final.gds: $(PAIR_BUILD)/stamps/gds
-	klayout -zz -r scripts/gds_merge.py -rd design=$(PAIR_BUILD)/final.def -rd top=$(PAIR) \
+	klayout -zz -r scripts/gds_merge.py -rd design=$(PAIR_BUILD)/final.def -rd top=$(PAIR_TOP) \
 	  -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd lefs="$(PAIR_GDS_LEFS)" \
 	  -rd cells="$(PAIR_GDS_CELLS)" -rd allow_empty='fake.*' -rd out=$@ > $(PAIR_LOGS)/gds.log 2>&1 || { tail -20 $(PAIR_LOGS)/gds.log; exit 1; }
 
@@ -85,10 +86,10 @@ runs/$(PAIR)_final.png: $(PAIR_BUILD)/4_final.odb flow/picture.tcl
 # the instances. The bad run moves u_east's clocks by 120 ps, beyond the hold
 # slack that the edge has as built, and must fail.
 FLAT_OUT := $(PAIR_BUILD)/flat
-FLAT_BLOCK_FILES := $(BLOCK_BUILD)/final.v $(BLOCK_VIEWS)/pastelle_sa_ss.spef $(BLOCK_VIEWS)/pastelle_sa_ff.spef
+FLAT_BLOCK_FILES := $(BLOCK_BUILD)/final.v $(BLOCK_VIEWS)/$(DESIGN)_ss.spef $(BLOCK_VIEWS)/$(DESIGN)_ff.spef
 FLAT_RUN = $(PAIR_ENV) FLAT_OUT=$(FLAT_OUT) FLAT_PAIR_NETLIST=$(PAIR_BUILD)/final.v FLAT_PAIR_SPEF=$(PAIR_BUILD)/4_final.spef \
-  FLAT_BLOCK_NETLIST=$(BLOCK_BUILD)/final.v FLAT_BLOCK_SPEF_SS=$(BLOCK_VIEWS)/pastelle_sa_ss.spef \
-  FLAT_BLOCK_SPEF_FF=$(BLOCK_VIEWS)/pastelle_sa_ff.spef $(PNR_RUN) checks/flat_timing.tcl
+  FLAT_BLOCK_NETLIST=$(BLOCK_BUILD)/final.v FLAT_BLOCK_SPEF_SS=$(BLOCK_VIEWS)/$(DESIGN)_ss.spef \
+  FLAT_BLOCK_SPEF_FF=$(BLOCK_VIEWS)/$(DESIGN)_ff.spef $(PNR_RUN) checks/flat_timing.tcl
 
 flat-timing: $(PAIR_BUILD)/4_final.odb
 	@mkdir -p $(FLAT_OUT)

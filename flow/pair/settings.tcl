@@ -3,15 +3,19 @@
 source [file join [file dirname [info script]] .. platform.tcl]
 
 # Hardened block and its views
+# The cell is pastelle_sa at both grades; the build folder and view files
+# carry the grade's block name (BLOCK_NAME, pastelle_sa or pastelle_sa_1200).
 set block_master pastelle_sa
-set block_views build/pastelle_sa/views
+set block_name pastelle_sa
+if {[info exists ::env(BLOCK_NAME)]} { set block_name $::env(BLOCK_NAME) }
+set block_views build/$block_name/views
 if {[info exists ::env(BLOCK_VIEWS)]} { set block_views $::env(BLOCK_VIEWS) }
-set block_lef $block_views/pastelle_sa.lef
+set block_lef $block_views/$block_name.lef
 if {[info exists ::env(BLOCK_LEF)]} { set block_lef $::env(BLOCK_LEF) }
 set macro_masters [list $block_master]
 set macro_lefs [list $block_lef]
 foreach {corner tag} {slow ss fast ff typical tt} {
-  set block_${corner}_lib $block_views/pastelle_sa_$tag.lib
+  set block_${corner}_lib $block_views/${block_name}_$tag.lib
 }
 
 # Floorplan

@@ -1,0 +1,37 @@
+# Speed grades. GRADE (make GRADE=1200 ...) names the block and the pair, their
+# design files, build folders and flow settings; the clk period comes from the
+# block's design file. The 1.067 GHz grade is built exactly as release 1.0.1.
+
+GRADE ?= 1067
+GRADES := 1067 1200
+
+ifeq ($(GRADE),1067)
+GRADE_SUFFIX :=
+PAIR_DESIGN_FILE := design.json
+else ifeq ($(GRADE),1200)
+GRADE_SUFFIX := _1200
+PAIR_DESIGN_FILE := designs/pastelle_pair_1200.json
+else
+$(error GRADE is one of $(GRADES), not '$(GRADE)')
+endif
+
+DESIGN := pastelle_sa$(GRADE_SUFFIX)
+PAIR := pastelle_pair$(GRADE_SUFFIX)
+DESIGN_FILE := designs/$(DESIGN).json
+SETTINGS := flow/settings$(GRADE_SUFFIX).tcl
+PAIR_SETTINGS := flow/pair/settings$(GRADE_SUFFIX).tcl
+
+# Module names stay those of the RTL at both grades; the hand-off of the
+# 1.2 GHz grade names its cell pastelle_sa_1200 (flow/handoff.mk).
+json_field = $(shell python3 -c 'import json, sys; d = json.load(open("$(1)")); print($(2))')
+TOP := $(call json_field,$(DESIGN_FILE),d["top"])
+PAIR_TOP := $(call json_field,$(PAIR_DESIGN_FILE),d["top"])
+
+# clk period in ps from the design file's period_ns, for the SDC (constraints
+# read CLK_PERIOD_PS, as sign-off's [[mode]] vars give it)
+CLK_PERIOD_PS := $(call json_field,$(DESIGN_FILE),"%g" % round(next(c["period_ns"] for c in d["clocks"] if c["port"] == "clk") * 1000, 3))
+PAIR_CLK_PERIOD_PS := $(call json_field,$(PAIR_DESIGN_FILE),"%g" % round(next(c["period_ns"] for c in d["clocks"] if c["port"] == "clk") * 1000, 3))
+ifneq ($(CLK_PERIOD_PS),$(PAIR_CLK_PERIOD_PS))
+$(error $(DESIGN_FILE) gives clk $(CLK_PERIOD_PS) ps and $(PAIR_DESIGN_FILE) $(PAIR_CLK_PERIOD_PS) ps)
+endif
+export CLK_PERIOD_PS

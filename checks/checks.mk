@@ -300,8 +300,10 @@ check-handoff-release:
 # The pair's bench and coverage each compile a model of two blocks, which
 # takes most of CI, so they have a lane each. The pair's mutants run in make
 # signoff, with its whole sign-off.
-CI_CPUS := $(shell nproc)
-CI_LANE_CPUS = $(shell python3 -c 'n = $(CI_CPUS); a = n * $(1) // 15; b = max(a, n * $(2) // 15 - 1); print(f"{a}-{b}")')
+# CI_CPUS cores from CI_CPU_BASE on (all cores by default)
+CI_CPUS ?= $(shell nproc)
+CI_CPU_BASE ?= 0
+CI_LANE_CPUS = $(shell python3 -c 'n = $(CI_CPUS); o = $(CI_CPU_BASE); a = n * $(1) // 15; b = max(a, n * $(2) // 15 - 1); print(f"{o + a}-{o + b}")')
 CI_LANE_THREADS = $(shell python3 -c 'n = $(CI_CPUS); print(max(1, n * $(2) // 15 - n * $(1) // 15))')
 EARLY_DEF ?= $(BUILD)/6_cts.def
 PAIR_SYNTH ?= $(PAIR_BUILD)/synth.v

@@ -15,3 +15,8 @@ set eco_setup_margin 10
 
 # The final stage also reports shift mode, and both modes at SS and FF.
 set final_report_modes {func shift}
+
+# Pair abstract (flow/pair/block_abstract.tcl): where the router ran a wire
+# of one north pin's net into the opening over its neighbour's pin, the
+# opening is narrowed to stop one spacing short of it.
+set abstract_narrow_openings 1

@@ -45,6 +45,34 @@ proc in_window {window layers box} {
   expr {[ord::dbu_to_microns [$box xMax]] > $x0 && [ord::dbu_to_microns [$box xMin]] < $x1 &&
         [ord::dbu_to_microns [$box yMax]] > $y0 && [ord::dbu_to_microns [$box yMin]] < $y1}
 }
+# Another net's wire in the opening on a pin's own layer is an error, unless
+# the grade's settings allow narrowing (abstract_narrow_openings, 1.2 GHz
+# grade): the opening then stops one spacing short of that wire, on the
+# side where it lies, as long as it still spans the pin and one least width
+# beyond it on that side.
+proc narrowed {window shape name} {
+  global abstract_narrow_openings reach tech
+  lassign $window owner layer x0 y0 x1 y1
+  set message "$name lies in an opening over a north pin on $layer"
+  if {![info exists abstract_narrow_openings] || !$abstract_narrow_openings || $owner eq ""} { error $message }
+  set rules [$tech findLayer $layer]
+  set spacing [ord::dbu_to_microns [$rules getSpacing]]
+  set width [ord::dbu_to_microns [$rules getWidth]]
+  set pin_x0 [expr {$x0 + $reach}]
+  set pin_x1 [expr {$x1 - $reach}]
+  set shape_x0 [ord::dbu_to_microns [$shape xMin]]
+  set shape_x1 [ord::dbu_to_microns [$shape xMax]]
+  if {$shape_x0 >= $pin_x1 + $width + $spacing} {
+    set x1 [expr {min($x1, $shape_x0 - $spacing)}]
+  } elseif {$shape_x1 <= $pin_x0 - $width - $spacing} {
+    set x0 [expr {max($x0, $shape_x1 + $spacing)}]
+  } else {
+    error "$message, too close to the pin to narrow the opening"
+  }
+  puts [format "opening over the pin of %s on %s narrowed to %.3f..%.3f um, clear of %s" $owner $layer $x0 $x1 $name]
+  list $owner $layer $x0 $y0 $x1 $y1
+}
+
 set shape [odb::dbShape]
 set walker [odb::dbWireShapeItr]
 foreach net [$block getNets] {
@@ -58,11 +86,14 @@ foreach net [$block getNets] {
     } else {
       set layers [list [[$shape getTechLayer] getName]]
     }
+    set kept {}
     foreach window $windows {
       if {[$net getName] ne [lindex $window 0] && [in_window $window $layers $shape]} {
-        error "[$net getName] lies in an opening over a north pin on [lindex $window 1]"
+        set window [narrowed $window $shape [$net getName]]
       }
+      lappend kept $window
     }
+    set windows $kept
   }
 }
 foreach net [$block getNets] {

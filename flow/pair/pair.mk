@@ -30,7 +30,7 @@ pair-final: $(PAIR_BUILD)/4_final.odb
 pair: $(PAIR_BUILD)/final.gds runs/$(PAIR)_final.png
 
 $(PAIR_BUILD)/stamps/block: force
-	$(call stamp,$(BLOCK_BUILD)/8_final.odb flow/pair/block_abstract.tcl tools/tools.mk,$(PNR_VERSION))
+	$(call stamp,$(BLOCK_BUILD)/8_final.odb flow/pair/block_abstract.tcl $(SETTINGS_FILES) tools/tools.mk,$(PNR_VERSION))
 
 $(PAIR_BLOCK_LEF): $(PAIR_BUILD)/stamps/block
 	@mkdir -p $(@D) $(PAIR_LOGS)

@@ -11,7 +11,7 @@ MODEL_FILES := models/fakeram_256x128.v models/fakeram7_64x256.v models/fakeregf
   check-scan-shift check-scan-shift-bad check-vt-share check-clock-figures check-view-timing check-layout check-handoff-timing check-handoff-timing-bad \
   check-handoff-repeat \
   ci-signoff-block ci-mutants-block ci-signoff-pair ci-coverage-pair ci-lane-block ci-lane-pair-bench ci-lane-pair-coverage ci-lane-flow \
-  signoff-block-run signoff-pair-run signoff-inputs signoff-checks-beside check-handoff-release check-handoff-grade check-pair-grade
+  signoff-block-run signoff-pair-run signoff-inputs signoff-checks-beside check-handoff-release check-handoff-grade check-handoff-grade-bad check-pair-grade check-pair-grade-bad
 
 # Four-state reset check, and the same run with an unknown chain input, which must fail
 check-reset-x:
@@ -294,6 +294,52 @@ check-handoff-release:
 	  echo "hand-off release check passed a manifest with one hash changed"; exit 1; fi
 	@echo "HANDOFF RELEASE PASS: all 15 files equal release 1.0.1's (run 027) byte for byte, and a changed hash fails"
 
+# Speed grade of the hand-off: the grade's cell in every file and never the
+# other grade's, and clk's minimum_period in its Liberty files
+check-handoff-grade:
+	@mkdir -p $(CHECK_OUT)
+	python3 checks/handoff_grade.py $(GRADE) $(HANDOFF) > $(CHECK_OUT)/handoff_grade.log 2>&1 || \
+	  { cat $(CHECK_OUT)/handoff_grade.log; exit 1; }
+	@cat $(CHECK_OUT)/handoff_grade.log
+
+# The same check on the hand-off with the netlist's module and the SS
+# Liberty's clk minimum_period of the other grade, which must fail
+check-handoff-grade-bad:
+	@mkdir -p $(CHECK_OUT)
+	python3 tests/cases/handoff_grade_other.py $(GRADE) $(HANDOFF) $(CHECK_OUT)/handoff_grade_bad
+	@if python3 checks/handoff_grade.py $(GRADE) $(CHECK_OUT)/handoff_grade_bad > $(CHECK_OUT)/handoff_grade_bad.log 2>&1; then \
+	  cat $(CHECK_OUT)/handoff_grade_bad.log; echo "hand-off grade check passed a netlist and an SS Liberty of the other grade"; exit 1; fi
+	@grep -E '^(FAULT|HANDOFF GRADE)' $(CHECK_OUT)/handoff_grade_bad.log
+	@grep -q '^FAULT $(DESIGN).v: module ' $(CHECK_OUT)/handoff_grade_bad.log
+	@grep -q '^FAULT $(DESIGN)_ss.lib: clk minimum_period ' $(CHECK_OUT)/handoff_grade_bad.log
+	@echo "hand-off grade check: fails on the netlist's module and the SS clk minimum_period of the other grade"
+
+# The pair's block views from the pair's grade: the sign-off configuration's
+# block paths and Liberty files, the views that the pair's flow reads, and
+# the block power of the configuration and the pair's settings
+check-pair-grade:
+	@mkdir -p $(CHECK_OUT)
+	python3 checks/pair_grade.py $(GRADE) signoff/$(PAIR).toml $(PAIR_BLOCK_LIBS) > $(CHECK_OUT)/pair_grade.log 2>&1 || \
+	  { cat $(CHECK_OUT)/pair_grade.log; exit 1; }
+	@cat $(CHECK_OUT)/pair_grade.log
+
+# The same check on a copy of pastelle_pair_1200's configuration that takes
+# the 1.067 GHz block's views, and a 1.067 GHz SS Liberty where the pair's
+# flow reads the 1.2 GHz one, which must fail. It reads the views of both
+# grades.
+PAIR_GRADE_BAD := $(CHECK_OUT)/pair_grade_bad
+
+check-pair-grade-bad:
+	@mkdir -p $(CHECK_OUT)
+	python3 tests/cases/grade_pair_1067_block.py signoff/pastelle_pair_1200.toml build/pastelle_sa/views/pastelle_sa_ss.lib $(PAIR_GRADE_BAD)
+	@if python3 checks/pair_grade.py 1200 $(PAIR_GRADE_BAD)/pastelle_pair_1200.toml $(PAIR_GRADE_BAD)/views/pastelle_sa_1200_ss.lib \
+	  build/pastelle_sa_1200/views/pastelle_sa_1200_tt.lib build/pastelle_sa_1200/views/pastelle_sa_1200_ff.lib > $(PAIR_GRADE_BAD).log 2>&1; then \
+	  cat $(PAIR_GRADE_BAD).log; echo "pair grade check passed a 1.067 GHz block under pastelle_pair_1200"; exit 1; fi
+	@grep -E '^(FAULT|PAIR GRADE)' $(PAIR_GRADE_BAD).log
+	@grep -q '^FAULT .* lib slow: build/pastelle_sa/views/pastelle_sa_ss.lib is not under build/pastelle_pair_1200/ or build/pastelle_sa_1200/' $(PAIR_GRADE_BAD).log
+	@grep -q '^FAULT views ss: .*: clk minimum_period [0-9.]*/[0-9.]* ps at ss .*expected at most 833.3 ps' $(PAIR_GRADE_BAD).log
+	@echo "pair grade check: fails on a 1.067 GHz block under pastelle_pair_1200"
+
 # CI: sign-off's source checks at both levels, the flow through the clock
 # tree with its checks, equivalence, and sign-off's early checks. Four lanes
 # run side by side, each on its own share of the cores and each step timed.
@@ -396,8 +442,8 @@ signoff-pair-run:
 # with release 1.0.1's. The repeat check deletes and rebuilds the views and
 # the GDS, so it never runs beside the sign-off command.
 SIGNOFF_CHECKS := check-activity check-targets check-layout flat-timing flat-timing-bad \
-  check-handoff-sdc-bad check-handoff-timing check-handoff-timing-bad check-handoff-grade check-pair-grade \
-  $(if $(GRADE_SUFFIX),,check-reset-x check-assertions check-row-reset check-handoff-release)
+  check-handoff-sdc-bad check-handoff-timing check-handoff-timing-bad check-handoff-grade check-handoff-grade-bad check-pair-grade \
+  $(if $(GRADE_SUFFIX),check-pair-grade-bad,check-reset-x check-assertions check-row-reset check-handoff-release)
 
 signoff-inputs: final views pair $(HANDOFF_FILES)
 

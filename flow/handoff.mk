@@ -1,6 +1,12 @@
-# Hand-off views of the block in one folder, with a manifest
+# Hand-off views of the block in one folder, with a manifest. The 1.067 GHz
+# grade's files are the block's views as they are, in build/handoff. The
+# 1.2 GHz grade's go to build/handoff_1200 and name the cell pastelle_sa_1200
+# (DESIGN) where the block's views name pastelle_sa (TOP): each file is
+# copied by scripts/handoff_rename.py, which renames the cell and sets clk's
+# minimum_period in the Liberty files to the grade's period (CLK_PERIOD_PS),
+# and fails unless it finds each name token exactly where it expects it.
 
-HANDOFF := build/handoff
+HANDOFF := build/handoff$(GRADE_SUFFIX)
 HANDOFF_NAMES := $(DESIGN).gds $(DESIGN).v $(DESIGN).lef \
   $(foreach corner,ss tt ff,$(DESIGN)_$(corner).lib $(DESIGN)_$(corner).spef) \
   $(foreach mode,func shift,$(foreach corner,ss tt ff,sdc/$(mode)_$(corner).sdc))
@@ -10,37 +16,51 @@ HANDOFF_FILES := $(addprefix $(HANDOFF)/,$(HANDOFF_NAMES))
 
 handoff: $(HANDOFF)/manifest.txt
 
+ifeq ($(GRADE),1067)
+HANDOFF_RENAME_SCRIPT :=
+
 define collect
 	@test -s $(1) || { echo "handoff: $(1) is missing"; exit 1; }
 	@mkdir -p $(@D)
 	cp $(1) $@
 endef
+else
+HANDOFF_RENAME_SCRIPT := scripts/handoff_rename.py
+HANDOFF_RENAME = klayout -zz -r $(HANDOFF_RENAME_SCRIPT) -rd old=$(TOP) -rd new=$(DESIGN) -rd period=$(CLK_PERIOD_PS)
+
+define collect
+	@test -s $(1) || { echo "handoff: $(1) is missing"; exit 1; }
+	@mkdir -p $(@D)
+	$(HANDOFF_RENAME) -rd src=$(1) -rd out=$@
+endef
+endif
 
 # Layout, netlist and abstract
-$(HANDOFF)/$(DESIGN).gds: $(BUILD)/final.gds
+$(HANDOFF)/$(DESIGN).gds: $(BUILD)/final.gds $(HANDOFF_RENAME_SCRIPT)
 	$(call collect,$<)
 
-$(HANDOFF)/$(DESIGN).v: $(BUILD)/8_final.odb
+$(HANDOFF)/$(DESIGN).v: $(BUILD)/8_final.odb $(HANDOFF_RENAME_SCRIPT)
 	$(call collect,$(BUILD)/final.v)
 
 # The abstract's stamp reads 8_final.odb without depending on it, so the LEF
 # is listed after the GDS and netlist, and a serial make has finished the
 # block before the stamp is taken.
-$(HANDOFF)/$(DESIGN).lef: $(PAIR_BLOCK_LEF)
+$(HANDOFF)/$(DESIGN).lef: $(PAIR_BLOCK_LEF) $(HANDOFF_RENAME_SCRIPT)
 	$(call collect,$<)
 
 # Timing views, each with the parasitics it was written from
-$(HANDOFF)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.lib
+$(HANDOFF)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.lib $(HANDOFF_RENAME_SCRIPT)
 	$(call collect,$<)
 
-$(HANDOFF)/$(DESIGN)_%.spef: $(VIEWS)/$(DESIGN)_%.lib
+$(HANDOFF)/$(DESIGN)_%.spef: $(VIEWS)/$(DESIGN)_%.lib $(HANDOFF_RENAME_SCRIPT)
 	$(call collect,$(VIEWS)/$(DESIGN)_$*.spef)
 
 # Constraints by mode and corner, written by the timer from the routed
 # netlist with that corner's parasitics, so that each port delay names its
 # reference register, and checked to need no other file. The open timer
 # writes them because the layout tool's timer picks other reference
-# registers than sign-off's (tools/README.rst).
+# registers than sign-off's (tools/README.rst). At 1.2 GHz the finished SDC
+# is kept in the block's folder and renamed into the hand-off.
 HANDOFF_SDC_NAMES := $(foreach mode,func shift,$(foreach corner,ss tt ff,$(mode)_$(corner)))
 handoff_mode = $(word 1,$(subst _, ,$(1)))
 handoff_corner = $(word 2,$(subst _, ,$(1)))
@@ -51,13 +71,18 @@ $(BUILD)/stamps/handoff_sdc_%: $(BUILD)/8_final.odb force
 
 .SECONDARY: $(foreach name,$(HANDOFF_SDC_NAMES),$(BUILD)/stamps/handoff_sdc_$(name))
 
-$(HANDOFF)/sdc/%.sdc: $(BUILD)/stamps/handoff_sdc_% $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_tt.lib $(VIEWS)/$(DESIGN)_ff.lib
+$(HANDOFF)/sdc/%.sdc: $(BUILD)/stamps/handoff_sdc_% $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_tt.lib $(VIEWS)/$(DESIGN)_ff.lib $(HANDOFF_RENAME_SCRIPT)
 	@mkdir -p $(@D) $(BUILD)/sdc
 	STAGE_INPUT=$(BUILD)/final.v STAGE_OUTPUT=$(BUILD)/sdc/$*.sdc STAGE_SDC=constraints/$(call handoff_mode,$*).sdc \
 	  STAGE_CORNERS=$(call view_corner,$(call handoff_corner,$*)) STAGE_SPEF=$(VIEWS)/$(DESIGN)_$(call handoff_corner,$*).spef \
 	  $(STA_RUN) flow/handoff_sdc.tcl > $(LOGS)/10_handoff_sdc_$*.log 2>&1 || { tail -20 $(LOGS)/10_handoff_sdc_$*.log; exit 1; }
 	$(call unmatched,$(LOGS)/10_handoff_sdc_$*.log,$(PNR_UNMATCHED))
+ifeq ($(GRADE),1067)
 	tclsh scripts/finish_sdc.tcl $(BUILD)/sdc/$*.sdc constraints/$(call handoff_mode,$*).sdc $(call handoff_corner,$*) > $@
+else
+	tclsh scripts/finish_sdc.tcl $(BUILD)/sdc/$*.sdc constraints/$(call handoff_mode,$*).sdc $(call handoff_corner,$*) > $(BUILD)/sdc/$*.finished.sdc
+	$(HANDOFF_RENAME) -rd src=$(BUILD)/sdc/$*.finished.sdc -rd out=$@
+endif
 	tclsh checks/sdc_standalone.tcl $@
 
 # The same check on an SDC that sources other files, which must fail

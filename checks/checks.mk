@@ -298,6 +298,7 @@ check-handoff-release:
 # other grade's, and clk's minimum_period in its Liberty files
 check-handoff-grade:
 	@mkdir -p $(CHECK_OUT)
+	$(MAKE) --no-print-directory handoff RUN=$(or $(RUN),grade-check) > $(CHECK_OUT)/handoff_grade_build.log 2>&1 || { tail -20 $(CHECK_OUT)/handoff_grade_build.log; exit 1; }
 	python3 checks/handoff_grade.py $(GRADE) $(HANDOFF) > $(CHECK_OUT)/handoff_grade.log 2>&1 || \
 	  { cat $(CHECK_OUT)/handoff_grade.log; exit 1; }
 	@cat $(CHECK_OUT)/handoff_grade.log

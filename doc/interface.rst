@@ -16,7 +16,7 @@ Ports
 =================  =====  ======  ========  ===================================================
 port               dir    width   clock     use
 =================  =====  ======  ========  ===================================================
-clk                in     1                 core clock, 937.5 ps
+clk                in     1                 core clock, 937.5 or 833.3 ps by speed grade
 ring_clk           in     1                 configuration ring clock, 4 ns, asynchronous to clk
 rst_n              in     1       async     core reset, active low
 ring_rst_n         in     1       async     ring reset, active low

@@ -358,7 +358,9 @@ CI_OUT := build/signoff-ci
 
 # Sign-off's source checks of the grade; the 1.2 GHz block has the same RTL
 # and mutants, so its coverage and mutants run at the 1.067 GHz grade only.
-CI_BLOCK_CHECKS := $(if $(GRADE_SUFFIX),lock,design,bench,lock,design,bench,coverage)
+CI_BLOCK_CHECKS_1067 := lock,design,bench,coverage
+CI_BLOCK_CHECKS_1200 := lock,design,bench
+CI_BLOCK_CHECKS := $(CI_BLOCK_CHECKS_$(GRADE))
 
 ci-signoff-block:
 	$(PIN) signoff run signoff/$(DESIGN).toml --only $(CI_BLOCK_CHECKS) -j $(THREADS) --out $(CI_OUT)/$(DESIGN)
@@ -456,12 +458,18 @@ signoff-checks-beside:
 
 # Both grades. Their layouts and hand-off files are built side by side, each
 # on its share of the cores. The sign-off command then runs at one level at a
-# time on the first share, while the project's checks of each grade run on
-# the second; the hand-off repeat checks of both grades come last.
+# time on four fifths of the cores, while the project's checks of each grade
+# run on the rest; the hand-off repeat checks of both grades come last.
+# Layouts and the repeat checks take about half the cores each; the sign-off
+# command takes four fifths while the checks run on the rest.
 SIGNOFF_CPUS_A := $(call CI_LANE_CPUS,0,8)
 SIGNOFF_CPUS_B := $(call CI_LANE_CPUS,8,15)
 SIGNOFF_THREADS_A := $(call CI_LANE_THREADS,0,8)
 SIGNOFF_THREADS_B := $(call CI_LANE_THREADS,8,15)
+SIGNOFF_CPUS_RUN := $(call CI_LANE_CPUS,0,12)
+SIGNOFF_CPUS_CHECKS := $(call CI_LANE_CPUS,12,15)
+SIGNOFF_THREADS_RUN := $(call CI_LANE_THREADS,0,12)
+SIGNOFF_THREADS_CHECKS := $(call CI_LANE_THREADS,12,15)
 signoff_part = $(MAKE) --no-print-directory GRADE=$(1) $(2) CPUS=$(3) THREADS=$(4) > build/signoff-$(1)-$(2).log 2>&1; \
 	  status=$$?; cat build/signoff-$(1)-$(2).log; \
 	  echo "make signoff: $(2) at grade $(1) $$( [ $$status -eq 0 ] && echo passed || echo FAILED) at $$(date +%T)"; exit $$status
@@ -473,10 +481,10 @@ signoff:
 	  ( $(call signoff_part,1200,signoff-inputs,$(SIGNOFF_CPUS_B),$(SIGNOFF_THREADS_B)) ) & second=$$!; \
 	  wait $$first || status=1; wait $$second || status=1; \
 	  ( status=0; for grade in $(GRADES); do \
-	      ( $(call signoff_part,$$grade,signoff-checks-beside,$(SIGNOFF_CPUS_B),$(SIGNOFF_THREADS_B)) ) || status=1; \
+	      ( $(call signoff_part,$$grade,signoff-checks-beside,$(SIGNOFF_CPUS_CHECKS),$(SIGNOFF_THREADS_CHECKS)) ) || status=1; \
 	    done; exit $$status ) & checks=$$!; \
 	  for part in signoff-block-run signoff-pair-run; do for grade in $(GRADES); do \
-	    ( $(call signoff_part,$$grade,$$part,$(SIGNOFF_CPUS_A),$(SIGNOFF_THREADS_A)) ) || status=1; \
+	    ( $(call signoff_part,$$grade,$$part,$(SIGNOFF_CPUS_RUN),$(SIGNOFF_THREADS_RUN)) ) || status=1; \
 	  done; done; \
 	  wait $$checks || status=1; \
 	  ( $(call signoff_part,1067,check-handoff-repeat,$(SIGNOFF_CPUS_A),$(SIGNOFF_THREADS_A)) ) & first=$$!; \

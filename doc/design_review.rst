@@ -8,7 +8,8 @@ faults that a failing case could show were kept. Findings raised more than
 once were merged, and the plan was fixed as below. Rows R1 to R9 come from
 that review. Rows C1 to C3 come from a second review of the resets and port
 budgets of *Pastelle-SA specification*, and any later change to the
-architecture gets rows in the same way.
+architecture gets rows in the same way. Rows S1 to S7, in section "Speed grade
+1.2 GHz", come from the review of the second speed grade.
 
 Each row names the test or run that must show the fix. The budgets that held
 under review were the outline of about 126 x 252 um at 54% (the released die
@@ -148,3 +149,148 @@ IR drop are close to their limits and are watched.
        limit.
      - Flat timing of pastelle_pair at SS and FF with 30 ps of skew either
        way across the shared edge.
+
+Speed grade 1.2 GHz
+-------------------
+
+The architecture plan, section "Speed grade 1.2 GHz", adds a grade at 1.2 GHz
+(833.3 ps) beside the released 1.067 GHz grade: the same RTL, outline,
+memories, pins, chains and clock structure, at a shorter period. The design
+review of that section worked it through against the requirements, the
+released grade's limits and the project as it stood, once for the budgets and
+once for the limits, errors and mode changes. Its findings S1 to S7 are
+carried forward below, with the fixes made to the plan and to the locked list
+of open items.
+
+The plan's arithmetic held. The worst path of release 1.0.1 (+43.0 ps of
+setup at 937.5 ps, run 027) needs 866.5 ps against the 805.3 ps that 833.3 ps
+leaves after uncertainty, so 61 ps are to be found. Each block keeps
+305.3 ps on its side of a chain port, and 194.7 ps are left at the shared
+edge. The static drop was estimated at about 0.94% in the block and 1.51% in
+the chip grid, against 1% and 2%; these are estimates, not run figures. The
+crossing bounds stay under two ``clk`` periods, and the reset lengths stay
+longer than a ``ring_clk`` period. Run 028 (record 028) is the first layout
+of the grade: it found 833.3 ps closed with the release recipe (+35.5 ps of
+setup at sign-off), a block drop of 0.94% and a chip-grid drop of 1.50%.
+The release 1.1 run covers every row below from one clean checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - S1
+     - Floorplan, macro-pin, placement, grid or RTL changes for 1.2 GHz in
+       scripts that both grades read would re-place the released 1.067 GHz
+       block. Moving a weight RAM or strengthening the grid changes its GDS
+       and netlist against the 15 files of the release 1.0.1 manifest, and
+       its setup slack could fall from the +43.0 ps of run 027 to +24.3 ps
+       and still pass sign-off's record check, which allows 2% of the period
+       (18.75 ps).
+     - high
+     - The grade (``make GRADE=1200``) selects every floorplan, pin,
+       placement, grid, Vt and ECO setting of the 1.2 GHz build, and the
+       1.067 GHz grade keeps those of release 1.0.1 (commit ``9832d1e``). An
+       RTL change for 1.2 GHz is a patch that make applies to a copy for that
+       build alone.
+     - ``make signoff``, which builds and signs off both grades, and the
+       project check ``check-handoff-release``, which compares the 1.067 GHz
+       hand-off with the release 1.0.1 manifest byte for byte, in the release
+       1.1 run.
+   * - S2
+     - The pair's inputs did not follow the grade: the block's build folder,
+       the configuration's macro paths, the block power of 53.1 mW (run 027),
+       the design file's period and the flat-timing constraints at 937.5 ps.
+       The block's views hold no register-to-register check, so
+       pastelle_pair_1200 could be built and signed off on two 1.067 GHz
+       blocks with a clean shared edge. Both grades also handed off a cell of
+       one name.
+     - high
+     - One grade setting drives the pair's block views, block power, period
+       and flat-timing constraints, and a check fails when the pair's block
+       views come from the other grade. The 1.2 GHz hand-off names its cell
+       pastelle_sa_1200, and each grade's Liberty gives ``clk`` a minimum
+       period: 833.3 ps at 1.2 GHz. The 1.067 GHz views keep the 906.9 ps at
+       SS of release 1.0.1 (run 027), not the plan's 937.5 ps, so that the
+       hand-off stays equal to that release (*Pastelle-SA integration*,
+       section "Hand-off").
+     - ``check-pair-grade``, which must fail on a 1.067 GHz block under
+       pastelle_pair_1200; ``flat-timing`` at 833.3 ps for
+       pastelle_pair_1200; and ``check-handoff-grade``, which reads each
+       grade's hand-off Liberty for the cell name and ``minimum_period``.
+   * - S3
+     - The functional ECO repaired setup only where slack was negative, which
+       never happened at 937.5 ps and will at 833.3 ps. A scan flop swapped
+       to SLVT for setup after the scan-shift ECO has a faster clock to QN
+       (the kit's SDFHx1 at FF: 38.9 ps in LVT, 33.5 ps in SLVT), which can
+       leave its hop to the next scan input short of hold in shift mode at FF
+       (about -4 ps in the worked case), and only ``make signoff`` would see
+       it.
+     - medium
+     - The 1.2 GHz flow applies its Vt and sizing plan on the routed block
+       (stage ``7_vt``) before the scan-shift ECO, its functional ECO
+       (``7_eco``) repairs setup wherever the slack is under 10 ps, a
+       hold-only pass in shift mode (``7_eco_shift_hold``) follows it, and
+       the final stage reports both modes. The 1.067 GHz flow keeps its
+       stages.
+     - The final mode report of the release 1.1 run
+       (``build/pastelle_sa_1200/8_final_modes.txt``: func and shift at SS
+       and FF), and sign-off's slack in shift mode.
+   * - S4
+     - The plan asked both pairs to sign off, which the three 'tool:' rows of
+       an abutted top forbid at either grade. Sign-off counts the pair's
+       outer port budgets from the ideal clock edge, and the outer-port setup
+       figure of -128.8 ps (run 027) becomes about -233 ps at 833.3 ps,
+       104.2 ps worse.
+     - medium
+     - ``make signoff`` must end with SIGNOFF PASS for pastelle_sa and
+       pastelle_sa_1200 and with SIGNOFF OPEN for pastelle_pair and
+       pastelle_pair_1200 on those three rows only, with flat timing passing
+       at each grade's period.
+     - The verdicts of ``make signoff`` for both pairs in the release 1.1
+       run, open only on the three 'tool:' rows.
+   * - S5
+     - The first locked list of open items had one row, '*', which also
+       admitted rows for pastelle_sa and pastelle_pair. A hold miss of 2 ps on
+       the released block could be listed and leave it SIGNOFF OPEN unseen.
+     - medium
+     - The locked list admits rows for pastelle_sa_1200, pastelle_pair_1200
+       and own checks with 1200 in their key, and names the pair's three
+       'tool:' rows, so a row for pastelle_sa fails the lock.
+     - Sign-off's lock check in CI.
+   * - S6
+     - The locked activity checks bind internal names, and count accumulator
+       enables three cycles and hold loads four cycles after the row. A
+       register added in the weight-row path moves them, and the check fails
+       although the results stay bit-exact.
+     - low
+     - An RTL change for 1.2 GHz keeps those names and offsets, and one that
+       cannot is listed and reported. The 1.2 GHz grade builds the RTL of
+       release 1.0.1 unchanged, so no name or offset has moved.
+     - ``check-activity`` on the 1.2 GHz grade (``make GRADE=1200
+       check-activity``).
+   * - S7
+     - The specification said that a ring reset's fall reaches ``clk`` within
+       at most 3 ``clk`` cycles. With the crossing bound kept at 937.5 ps at
+       the 833.3 ps period, the fall can reach the first synchronizer stage
+       after the second ``clk`` edge and land 4 cycles after the first one,
+       in the cycle that applies a copy taken at that edge. The constraint
+       comments also said "one clk period" for a fixed 937.5 ps bound.
+     - low
+     - Every crossing, reset and ``inst_id`` bound is one ``clk`` period of
+       the grade (``CLK_PERIOD_PS``: 937.5 or 833.3 ps), and the comments say
+       so. The specification gives the bound for each grade: 3 ``clk``
+       cycles after the first ``clk`` edge that follows the clear, 2,812.5 ps
+       at 937.5 ps and 2,499.9 ps at 833.3 ps (*Pastelle-SA specification*,
+       sections "Crossing bounds" and "Resets").
+     - The specification's per-grade bounds, the corrected constraint
+       comments, and the sign-off bench of pastelle_sa_1200 with
+       ``+period_ns=0.8333`` on every test, its reset tests among them. The
+       bench and the gate simulation run without delays, so they show the
+       reset behaviour at the 833.3 ps period but not a late arrival at a
+       first stage; that is bounded by the constraints, which sign-off
+       times.

@@ -1,19 +1,42 @@
 Pastelle-SA integration
 =======================
 
-The chip carries 16 instances of the hardened ``pastelle_sa`` block in two
-rows of eight. Within a row the instances abut west to east, so the broadcast
-chain, the result chain, the configuration ring and the scan chains pass from
-one instance straight into the next, with no wiring at the chip level. The
-chip brings the clocks, resets, test inputs and instance ID to the north edge
+The chip carries 16 instances of the hardened block in two rows of eight,
+``pastelle_sa`` at 1.067 GHz or ``pastelle_sa_1200`` at 1.2 GHz. Within a
+row the instances abut west to east, so the broadcast chain, the result
+chain, the configuration ring and the scan chains pass from one instance
+straight into the next, with no wiring at the chip level. The chip brings the clocks, resets, test inputs and instance ID to the north edge
 of every instance, and runs its own supply grid on M8 and M9 over them.
 
 We check the array on ``pastelle_pair``, two abutted instances ``u_west``
 (ID 0) and ``u_east`` (ID 1) with the north wiring, the chip grid and the
-bumps that a row needs. Figures on this page come from run 027, the
-``make signoff`` of release 1.0.1 (commit ``9832d1e``) from a clean
-checkout, which rebuilt the block and the pair on the released outline. Its
-layout and figures are those of release 1.0 (runs 015, 016 and 018).
+bumps that a row needs, and at 1.2 GHz on ``pastelle_pair_1200``, the same
+pair of two 1.2 GHz blocks. Figures on this page are those of the 1.067 GHz
+grade and come from run 027, the ``make signoff`` of release 1.0.1 (commit
+``9832d1e``) from a clean checkout, which rebuilt the block and the pair on
+the released outline. Its layout and figures are those of release 1.0 (runs
+015, 016 and 018). The figures of the 1.2 GHz layout come from run 028
+(record 028), the first layout of that grade.
+
+Speed grades
+------------
+
+The block comes in two speed grades of the same RTL. Both run at SS, 0.63 V
+and 100 C, with ``ring_clk`` at 4 ns.
+
+======================  =========  ========  ============================  ========================  ========================
+cell at hand-off        grade      clk       layout built in               hand-off                  pair checked
+======================  =========  ========  ============================  ========================  ========================
+``pastelle_sa``         1.067 GHz  937.5 ps  ``build/pastelle_sa/``        ``build/handoff/``        ``pastelle_pair``
+``pastelle_sa_1200``    1.2 GHz    833.3 ps  ``build/pastelle_sa_1200/``   ``build/handoff_1200/``   ``pastelle_pair_1200``
+======================  =========  ========  ============================  ========================  ========================
+
+The grades share the outline, the pins and their places, the memories, the
+chains, the clock and reset structure, the supply pins and every limit except
+the period of ``clk``. They are different layouts of one function, so each
+has its own hand-off and its own cell name. A row should hold blocks of one
+grade: each pair checks two blocks of its own grade, and no pair of mixed
+grades is checked.
 
 Outline and abutment
 --------------------
@@ -34,7 +57,8 @@ where standard-cell rows reach it between the memories, and alternate
 between M4 and M6. Every pin is 0.24 um deep. The heights below are read
 from the block's LEF. They did not change with the new outline, because the
 core and its rows kept their place and the extra 0.432 um of height went to
-the north margin.
+the north margin. The 1.2 GHz block has the same outline and places its pins
+with the same settings, at the same heights.
 
 =========================================  =====  ==============  ================
 signals (west input, east output)          pins   layers          height (um)
@@ -49,7 +73,24 @@ signals (west input, east output)          pins   layers          height (um)
 
 The chain inputs at the west end of a row and the outputs at the east end
 are the chip's to drive and load, with the budgets of *Pastelle-SA
-specification*, section "Chain timing".
+specification*, section "Chain timing". At both grades the chip has 500 ps of
+input and output delay at the chain and scan ports and 1.8 ns at the ring
+ports, counted from the mean clock arrival at the port registers. The block
+keeps the rest of the period on its side:
+
+=========================================  ===========  ===========
+budget                                     1.067 GHz    1.2 GHz
+=========================================  ===========  ===========
+chip's side of a chain or scan port        500 ps       500 ps
+block's side, period - 500 - 28 ps         409.5 ps     305.3 ps
+flat path between two blocks, period - 28  909.5 ps     805.3 ps
+left at the shared edge before OCV         90.5 ps      194.7 ps
+ring port, of the 4 ns ring period         1.8 ns       1.8 ns
+=========================================  ===========  ===========
+
+Two abutted blocks use at most 2 x 437.5 ps of the 937.5 ps period and
+2 x 333.3 ps of the 833.3 ps period, so the array closes in one cycle at both
+grades.
 
 North edge
 ----------
@@ -87,10 +128,11 @@ alike.
 
 The abstract in the block's views closes every used layer over the whole
 block, the north pins included, and no router can reach them through it. The
-chip should take the pair's abstract
-(``build/pastelle_pair/block/pastelle_sa.lef``), which is the same closed
-abstract with these two openings at each north pin, or views written the same
-way.
+chip should take the pair's abstract, which is the same closed abstract with
+these two openings at each north pin, or views written the same way. The
+hand-off's LEF is that abstract: ``build/pastelle_pair/block/pastelle_sa.lef``
+at 1.067 GHz, and ``build/pastelle_pair_1200/block/pastelle_sa.lef`` with the
+cell renamed to ``pastelle_sa_1200`` at 1.2 GHz.
 
 The pair is 248.832 x 253.422 um, with its north wiring in a channel of 17
 standard-cell rows (4.59 um) above the blocks. Its clock pins (M7) are at
@@ -101,22 +143,25 @@ Clocks
 ------
 
 Inside the block, each clock has its own tree from its north pin, and the
-insertion delay must stay at or below 350 ps at SS at every register. The
-routed block has these figures at SS (``make check-clock-figures``,
-run 027):
+insertion delay must stay at or below 350 ps at SS at every register, at both
+grades. The routed blocks have these figures at SS (``make
+check-clock-figures``; run 027 at 1.067 GHz, run 028 at 1.2 GHz):
 
-==========  =========  ========  ========  ========  =======
-clock       registers  min       mean      max       skew
-==========  =========  ========  ========  ========  =======
-clk         14,023     245.5 ps  261.5 ps  276.2 ps  30.6 ps
-ring_clk    277        105.2 ps  109.2 ps  112.3 ps  7.1 ps
-==========  =========  ========  ========  ========  =======
+==========  =========  =========  ========  ========  ========  =======
+clock       grade      registers  min       mean      max       skew
+==========  =========  =========  ========  ========  ========  =======
+clk         1.067 GHz  14,023     245.5 ps  261.5 ps  276.2 ps  30.6 ps
+ring_clk    1.067 GHz  277        105.2 ps  109.2 ps  112.3 ps  7.1 ps
+clk         1.2 GHz    14,023     238.6 ps  254.3 ps  282.5 ps  43.9 ps
+ring_clk    1.2 GHz    277        115.1 ps  118.1 ps  125.7 ps  10.6 ps
+==========  =========  =========  ========  ========  ========  =======
 
 The chip must deliver ``clk`` and ``ring_clk`` to the north pins of
-neighbouring instances within 30 ps of each other. This limit comes from
-the abutted ports. Each block meets hold at every chain and scan port with
-15 ps of margin on its own side, counted from its mean clock arrival, so two
-neighbours together cover 30 ps of skew. In the pair the clock pins of the
+neighbouring instances within 30 ps of each other, at both grades. This
+limit comes from the abutted ports, and hold does not depend on the period.
+Each block meets hold at every chain and scan port with 15 ps of margin on
+its own side, counted from its mean clock arrival, so two neighbours together
+cover 30 ps of skew. In the pair the clock pins of the
 two instances lie within 0.2 ps of each other (run 027).
 
 The flat timing below shows more room than that, because the budget counts
@@ -141,15 +186,18 @@ reset           one instance         at power-up, all instances together, row or
                                      start of the ring
 ==============  ===================  ========================================================
 
-A row of eight needs 32 clk cycles (30 ns) at power-up, and a ring of all 16
-instances 20 ring_clk cycles (80 ns). The longer power-up reset lets the idle
-chain inputs flush the random contents of every forwarding register in the
-row before any instance leaves reset. The row bench
+A row of eight needs 32 clk cycles at power-up (30 ns at 937.5 ps, 26.7 ns
+at 833.3 ps), and a ring of all 16 instances 20 ring_clk cycles (80 ns). The
+lengths in cycles are the same at both grades. The longer power-up reset lets
+the idle chain inputs flush the random contents of every forwarding register
+in the row before any instance leaves reset. The row bench
 (``tb/pastelle_row_tb.sv``, run by ``make check-row-reset``) is the test that
 shows these lengths. It chains eight instances as a row of the chip does,
 starts them from random state, resets them together for exactly the row
 lengths with idle inputs, and checks that no instance takes a beat or
-returns a packet that was not asked for.
+returns a packet that was not asked for. Its period is fixed at 937.5 ps in
+the locked bench, so it runs at the 1.067 GHz grade only; no row bench has
+run at 833.3 ps.
 
 Power and the chip grid
 -----------------------
@@ -180,31 +228,38 @@ points, and the pair's sign-off configuration lists them as its power
 sources.
 
 Of the 3% static drop allowed on each rail, 1% is spent inside the block and
-2% in the chip grid, up to the block's M7 pins. The pair's sign-off takes
-53.1 mW for each instance and draws it at one point in the middle of the
-instance's supply pins, which puts its figures on the safe side.
+2% in the chip grid, up to the block's M7 pins, at both grades. The sign-off
+of ``pastelle_pair`` takes 53.1 mW for each instance and draws it at one
+point in the middle of the instance's supply pins, which puts its figures on
+the safe side. ``pastelle_pair_1200`` draws the power of the 1.2 GHz block in
+the same way, 57.9 mW for each instance, not the 1.067 GHz figure.
 
-=========================  ======  ======  =====  =======
-static drop                VDD     VSS     limit  run
-=========================  ======  ======  =====  =======
-inside the block           0.86%   0.83%   1%     027
-chip grid of the pair      0.98%   1.38%   2%     027
-=========================  ======  ======  =====  =======
+=========================  =========  ======  ======  =====  =======
+static drop                grade      VDD     VSS     limit  run
+=========================  =========  ======  ======  =====  =======
+inside the block           1.067 GHz  0.86%   0.83%   1%     027
+chip grid of the pair      1.067 GHz  0.98%   1.38%   2%     027
+inside the block           1.2 GHz    0.94%   0.90%   1%     028
+chip grid of the pair      1.2 GHz    1.07%   1.50%   2%     028
+=========================  =========  ======  ======  =====  =======
 
 Sign-off puts the block's power at 53.1 mW at TT on the workload bench
 (run 027), 38.1 mW of it in the seven memories. The activity comes from a
 simulation without cell delays and leaves glitch power out. The memories'
 share rests on their typical-only views with 2 mW added for each, and the
-power and both drop figures are therefore estimates.
+power and both drop figures are therefore estimates. At 1.2 GHz the block's
+power is 57.9 mW on the same bench at 833.3 ps (run 028); its grid is that
+of the 1.067 GHz block and keeps the drop under 1%.
 
 Timing views
 ------------
 
-The Liberty views at SS, TT and FF come from the block's routed database.
-Each is written in a session with only its own corner loaded, from
+The Liberty views at SS, TT and FF come from the block's routed database,
+at each grade from its own. Each is written in a session with only its own corner loaded, from
 constraints without ``set_driving_cell``. ``make check-view-timing`` holds
 every port figure of a view within 10 ps of the routed block, and the worst
-difference is 1.9 ps at each corner (run 027).
+difference is 1.9 ps at each corner (run 027), and 1.9 ps at the 1.2 GHz
+grade (run 028).
 
 The views include the block's clock insertion in every arc. A top level that
 times the block by its views alone therefore counts a port delay from the
@@ -223,8 +278,9 @@ Flat timing
 
 ``make flat-timing`` links both routed block netlists under the pair's
 netlist, reads each instance's SPEF of each corner into it, and times the
-pair's and the block's constraints at SS and FF. Every path from ``u_west``
-into ``u_east`` must have non-negative setup slack at SS and hold slack at
+pair's and the block's constraints at SS and FF. ``make GRADE=1200
+flat-timing`` does the same for ``pastelle_pair_1200`` at 833.3 ps. Every
+path from ``u_west`` into ``u_east`` must have non-negative setup slack at SS and hold slack at
 SS and FF, with the clocks as built and with ``u_east``'s clocks 30 ps late
 and 30 ps early. These paths cross the 212 pins of the shared edge and end
 at 441 registers of ``u_east``.
@@ -237,8 +293,21 @@ as built         +439.5 ps   +169.2 ps   +84.4 ps
 30 ps early      +409.5 ps   +199.2 ps   +114.4 ps
 ===============  ==========  ==========  ==========
 
-All figures are from run 027. The same run shows the pair's own west inputs
-and east outputs against the mean clock arrival at the port registers
+All figures above are from run 027, at 937.5 ps. ``pastelle_pair_1200`` at
+833.3 ps (run 028):
+
+===============  ==========  ==========  ==========
+u_east clock     setup SS    hold SS     hold FF
+===============  ==========  ==========  ==========
+as built         +386.6 ps   +175.3 ps   +87.9 ps
+30 ps late       +416.6 ps   +145.3 ps   +57.9 ps
+30 ps early      +356.6 ps   +205.3 ps   +117.9 ps
+===============  ==========  ==========  ==========
+
+Its own west inputs and east outputs keep +11.6 ps and +18.4 ps of hold
+at FF, and with 120 ps of skew hold at FF misses by 32.1 ps at 205
+endpoints, as the bad run must. The same run 027 shows the pair's
+own west inputs and east outputs against the mean clock arrival at the port registers
 inside the instances. Their worst hold slack at FF is +11.5 ps at the inputs
 and +17.4 ps at the outputs. ``make flat-timing-bad`` repeats the check with
 120 ps of skew, which must fail. In run 027 hold at FF missed by 35.6 ps at
@@ -266,6 +335,44 @@ file                      content
 ========================  ============================================================
 
 Without ``RUN`` the target fails and writes no manifest.
+
+Each grade has its own hand-off. ``make GRADE=1200 handoff RUN=NNN``, where
+NNN is the number of the release 1.1 run, builds that of the 1.2 GHz grade
+into ``build/handoff_1200/``, with the same 15 files and a manifest. Its cell
+is named ``pastelle_sa_1200`` in the LEF, the GDS, the netlist, the Liberty
+views and the SPEF, the SDC's ``current_design`` names it too, and the files
+are named after it (``pastelle_sa_1200.gds`` and so on). The layout and the
+netlist inside are the block's build at 833.3 ps in
+``build/pastelle_sa_1200/``, whose module is still ``pastelle_sa``: the cell
+is renamed at hand-off only, as each file is copied, and nothing else changes
+but the minimum period below. A chip's libraries can therefore hold both
+grades without a clash of names.
+
+The hand-off of the 1.067 GHz grade (``build/handoff/``, cell
+``pastelle_sa``) is unchanged from release 1.0.1 byte for byte, as the
+release requires. ``make check-handoff-release`` builds it and compares the
+size and sha256 of all 15 files with the manifest of run 027, and fails if
+any differs.
+
+Each grade's Liberty views give ``clk`` a ``minimum_period``, so that chip
+timing flags a block of the wrong grade. At 1.2 GHz the hand-off sets it to
+833.3 ps in the views at SS, TT and FF. The 1.067 GHz views keep the values
+of release 1.0.1, which the timer wrote from the routed block: 906.9 ps at
+SS, 649.6 ps at TT and 526.0 ps at FF (run 027). The SS value lies above
+833.3 ps, so chip timing at SS flags a 1.067 GHz block in a chip at 1.2 GHz.
+At TT and FF the values lie below 833.3 ps, so only the SS views flag it. A
+1.2 GHz block is not flagged in a chip at 937.5 ps, but it is signed off at
+833.3 ps only.
+
+This departs from the architecture plan, section "Speed grade 1.2 GHz", which
+gives the 1.067 GHz views a minimum period of 937.5 ps. Raising the value to
+937.5 ps would change the Liberty files of the 1.067 GHz hand-off and
+break its byte-for-byte equality with release 1.0.1, which the release
+requires, so the 1.067 GHz views keep the timer's 906.9 ps at SS.
+``make check-handoff-grade`` reads each grade's hand-off for the cell name
+and the Liberty views for ``minimum_period``: 833.3 ps in every view at
+1.2 GHz, and at 1.067 GHz above 833.3 ps at SS and at most 937.5 ps at every
+corner.
 
 Every file is rebuilt only when the content of its inputs changes, and an
 unchanged hand-off keeps its manifest. The GDS is written without time
@@ -337,9 +444,13 @@ three memory views that ``flow/platform.tcl`` lists::
    read_sdc build/handoff/sdc/func_ss.sdc
    report_checks -path_delay min_max
 
-``make check-handoff-timing`` does this in both modes at SS and FF, and
-times the same netlist and SPEF with the project's own constraints, read
-after the SPEF. Every figure must agree within 1 ps: worst setup and hold,
+For the 1.2 GHz grade, read the files of ``build/handoff_1200/`` instead and
+link ``pastelle_sa_1200``. Its func SDC creates ``clk`` at 833.3 ps, that of
+the 1.067 GHz grade at 937.5 ps.
+
+``make check-handoff-timing`` does this in both modes at SS and FF, at each
+grade, and times the same netlist and SPEF with the project's own
+constraints, read after the SPEF. Every figure must agree within 1 ps: worst setup and hold,
 the worst path from an input and to an output, the worst path launched by
 a memory, and the worst setup and hold of every port. The check also runs
 the func SDC at SS with the setup delay of ``bc_in_data[5]`` made 5 ps
@@ -351,8 +462,9 @@ with the later input delay failed on that port alone
 Open items
 ----------
 
-In run 027 the block signs off, with ``lock`` passing, and the pair's whole
-sign-off ends ``SIGNOFF OPEN``, with every failure on the pending list.
+The items below are those of the 1.067 GHz grade. In run 027 the block signs
+off, with ``lock`` passing, and the pair's whole sign-off ends
+``SIGNOFF OPEN``, with every failure on the pending list.
 Its other checks pass, among them DRC and gate simulation. The items of ``signoff/pending``
 mean this for the chip:
 
@@ -370,8 +482,17 @@ mean this for the chip:
   pair's 424 port nets carry no parasitics. An abutted net has no wire of
   its own, and the block's SPEF covers it up to the pin.
 
-Two weaker points stand outside the pending list. Sign-off's rtl check proves
-the netlist against the RTL, but 1,070 of its 44,462 compare points (the
+At the 1.2 GHz grade ``make signoff`` must end with ``SIGNOFF PASS`` for
+``pastelle_sa_1200`` and with ``SIGNOFF OPEN`` for ``pastelle_pair_1200`` on
+the same three items only, with flat timing passing at 833.3 ps. The same
+items mean the same for the chip. The outer-port setup figure moves with the
+period: run 027's -128.8 ps less the 104.2 ps by which the period shrinks is
+about -233 ps. Run 028 read -211.0 ps (``u_east/bc_out_data[127]``) and an
+outer-port hold figure of -221.8 ps (``bc_in_data[52]``), both counted from
+the ideal clock edge.
+
+Two weaker points stand outside the pending list; the figures below are
+those of the 1.067 GHz block. Sign-off's rtl check proves the netlist against the RTL, but 1,070 of its 44,462 compare points (the
 ball-query products) rest on 64 random runs of 20,000 cycles (run 027). The equivalence
 job of CI passes with the RTL's unknown values taken as free, so at the 13
 places where the RTL reads past the end of an array the netlist may give any

@@ -7,12 +7,14 @@ features each. For every centroid it is sent, it finds the first k candidates
 inside each of three radii, runs a two-layer shared MLP over each neighbour and
 max-pools the outputs, and it returns 32 features for each of the three scales.
 
-The chip carries 16 instances in two rows of eight. The block is hardened once
+The chip carries 16 instances in two rows of eight. The block is hardened
 as an ASAP7 macro, and the instances abut west to east, so both chains pass
-from one instance into the next without top-level wiring. The core clock
-``clk`` runs at 1.067 GHz (937.5 ps) at SS, 0.63 V and 100 C. The
-configuration ring has its own 250 MHz ``ring_clk``, asynchronous to ``clk``.
-The macro holds about 50,000 placed cells and seven SRAM macros.
+from one instance into the next without top-level wiring. The block comes in
+two speed grades of the same RTL, with the core clock ``clk`` at 1.067 GHz
+(937.5 ps) or at 1.2 GHz (833.3 ps), both at SS, 0.63 V and 100 C (section
+"Speed grades"). The configuration ring has its own 250 MHz ``ring_clk``,
+asynchronous to ``clk``, at both grades. The macro holds seven SRAM macros
+and, at the 1.067 GHz grade, about 50,000 placed cells.
 
 A host at the west end of each row loads a tile of P points, the weights of
 each scale and, over the ring, the radii, group sizes and shifts, which take
@@ -26,6 +28,46 @@ The ports, beat formats, ring registers, result packet and resets, and the
 outcome of requests that meet, are defined in *Pastelle-SA interface*. Here we
 explain how the block meets that page. The figures are derived from the design
 and are not measurements.
+
+Speed grades
+------------
+
+The block is built at two speed grades. They have the same RTL, the same
+outline of 124.416 x 248.832 um, the same pins at the same places, the same
+seven memories, scan chains and clock structure, and every limit of this page
+except the period of ``clk``. Where a statement depends on that period, it
+gives the figure for each grade.
+
+======================  =========  ======  ===================================  ===============================
+name                    grade      level   design file                          build folder
+======================  =========  ======  ===================================  ===============================
+``pastelle_sa``         1.067 GHz  block   ``designs/pastelle_sa.json``         ``build/pastelle_sa/``
+``pastelle_pair``       1.067 GHz  pair    ``design.json``                      ``build/pastelle_pair/``
+``pastelle_sa_1200``    1.2 GHz    block   ``designs/pastelle_sa_1200.json``    ``build/pastelle_sa_1200/``
+``pastelle_pair_1200``  1.2 GHz    pair    ``designs/pastelle_pair_1200.json``  ``build/pastelle_pair_1200/``
+======================  =========  ======  ===================================  ===============================
+
+``make`` builds the 1.067 GHz grade unless it is given ``GRADE=1200``
+(``make GRADE=1200 ...``), which selects the 1.2 GHz design files, build
+folders and flow settings. ``ring_clk`` is 4 ns and shift mode 10 ns at both
+grades. The constraints read the period of ``clk`` in ps from
+``CLK_PERIOD_PS``, which make takes from the grade's design file and sign-off
+from the mode variables of the grade's configuration. The module names stay
+``pastelle_sa`` and ``pastelle_pair`` at both grades. Only the hand-off of the
+1.2 GHz grade names its cell ``pastelle_sa_1200`` (*Pastelle-SA integration*,
+section "Hand-off").
+
+Throughput is counted in cycles and is the same at both grades. A centroid
+takes 2,856 cycles on 32 columns, which is 2.68 us at 937.5 ps and 2.38 us at
+833.3 ps.
+
+Apart from the period, the grades differ in their layout alone. The 1.2 GHz
+grade resizes the cones that its timing names, with SLVT allowed, on the
+routed block before the scan-shift ECO, so that the shift-mode hold repair
+sees the final cells. Its functional ECO repairs setup wherever the slack is
+under 10 ps, a hold-only pass in shift mode follows it, and the final stage
+reports both modes at SS and FF. The 1.067 GHz grade keeps the flow and
+settings of release 1.0.1.
 
 Units and data flow
 -------------------
@@ -229,7 +271,8 @@ Throughput
 ~~~~~~~~~~
 
 With the preload hidden, the scale boundary costs no cycle, and the 3 x 12
-preload cycles of the first estimate (2,892 cycles) disappear.
+preload cycles of the first estimate (2,892 cycles) disappear. The figures
+below are cycles and hold at both speed grades.
 
 ==============================  ======================================  ===============  =========
 figure                          derivation                              value (cycles)   goal
@@ -385,12 +428,26 @@ Chain timing
 
 Between two abutted instances each chain is one flat path, from the last
 forwarding register of the west instance to the first one of the east
-instance. Each block is constrained with 500 ps of input and output delay, so
-with 28 ps of setup uncertainty it may spend 937.5 - 500 - 28 = 409.5 ps on its
-own side. The flat path has 937.5 - 28 = 909.5 ps, which leaves
-909.5 - 2 x 409.5 = 90.5 ps at the shared edge before OCV. The scan ports take
-the same 500 ps. The ring ports take 1.8 ns of the 4 ns ring period, and their
-paths are one register and a pin on each side.
+instance. Each block is constrained with 500 ps of input and output delay at
+both grades, so with 28 ps of setup uncertainty it may spend the rest of the
+period on its own side:
+
+=======================================  =========================  =========================
+budget                                   1.067 GHz                  1.2 GHz
+=======================================  =========================  =========================
+one block's side, period - 500 - 28      937.5 - 528 = 409.5 ps     833.3 - 528 = 305.3 ps
+flat path, period - 28                   937.5 - 28 = 909.5 ps      833.3 - 28 = 805.3 ps
+shared edge before OCV, flat - 2 sides   909.5 - 819.0 = 90.5 ps    805.3 - 610.6 = 194.7 ps
+=======================================  =========================  =========================
+
+With the uncertainty left in, each block's side is the period less 500 ps, so
+two abutted blocks use at most 2 x 437.5 = 875 ps of the 937.5 ps period, and
+2 x 333.3 = 666.6 ps of the 833.3 ps period. The array therefore closes in one
+cycle at both grades. The shared edge keeps more at 1.2 GHz, because the
+500 ps port budgets do not shrink with the period; the paths inside each block
+get 104.2 ps less. The scan ports take the same 500 ps. The ring ports take
+1.8 ns of the 4 ns ring period at both grades, and their paths are one
+register and a pin on each side.
 
 The limits put the minimum input and output delay of chain, scan and ring
 ports at 0, so each block repairs hold on its own side as though its neighbour
@@ -399,7 +456,39 @@ clock skew between abutted instances (*Pastelle-SA design review*, row C3). The
 constraints therefore set the minimum delays of these ports to -15 ps, so each
 block keeps 15 ps of hold margin at every abutted port. Two neighbours then
 close hold flat with up to 30 ps of clock skew between them, and the
-integration notes state that limit. Setup keeps 90.5 ps at the shared edge.
+integration notes state that limit. Hold does not depend on the period, so
+this holds at both grades. Setup keeps 90.5 ps at the shared edge at 937.5 ps
+and 194.7 ps at 833.3 ps.
+
+Crossing bounds
+~~~~~~~~~~~~~~~
+
+Some paths have no phase relation to the clock that captures them. The
+constraints bound each of them by a maximum delay of one ``clk`` period of the
+grade, 937.5 ps or 833.3 ps, with clock latency ignored, and give them no hold
+check:
+
+- the asynchronous resets ``rst_n`` and ``ring_rst_n``, into the first stage
+  of their reset synchronizers, and ``inst_id``, which the top level ties
+  (functional mode),
+- ``ring_clk`` into the first stages of the synchronizers in ``clk``
+  (``u_cdc.u_core_sync``: the commit and clear requests), and ``clk`` into the
+  first stages of the synchronizers in ``ring_clk`` (``u_cdc.u_ring_sync``:
+  the acknowledges and the sticky status), in both modes,
+- ``ring_clk`` into ``u_cdc.staging_config`` (the ring's configuration) and
+  ``u_cdc.sticky_status`` (the clear mask), which the ring holds while their
+  request stands and ``clk`` samples only after the request has passed its
+  synchronizer, in both modes.
+
+A bound of one period lets a change reach a first stage at most one edge later
+than it would with no delay, and every synchronizer behind these paths takes
+two cycles of its clock in functional mode: 1,875 ps at 937.5 ps, 1,666.6 ps
+at 833.3 ps, and 8 ns in ``ring_clk`` (20 ns for both clocks in shift mode).
+Each bound is therefore under the two cycles of the synchronizer that follows,
+at 1.2 GHz as well, and a held bus has settled before ``clk`` samples it. The bound follows the grade: 937.5 ps kept at the
+833.3 ps period would exceed one ``clk`` period and could delay a ring
+reset's fall in ``clk`` by one more cycle (section "Resets", and
+*Pastelle-SA design review*, row S7).
 
 Clocks, power and cells
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -409,18 +498,19 @@ its own tree. The far corners lie about 311 um away (62 + 249 um), so each tree
 needs a trunk on M5 to M7 to keep insertion delay at or below 350 ps at SS at
 every register, the port registers on both edges included. Skew is at most
 80 ps. Equal insertion at the port registers of every instance is what lets the
-array time as one.
+array time as one. These limits are the same at both grades.
 
 The grid has M1 rails and straps on M2 to M7, with the block's supply pins on
 M7. The M5 straps stand 2.7 um apart, twice as dense as the first grid,
 because the index RF dropped 1.1% with straps 5.4 um apart. M8 and M9 carry
 the chip grid. Of the 3% static drop allowed on each rail, 1% is spent
-inside the block and 2% in the chip grid, which pastelle_pair models. The drop
-is analysed at the typical supply of 0.7 V, so 1% is 7 mV.
-The analysis assumes 2 mW for each SRAM macro, so the IR figures are
+inside the block and 2% in the chip grid, which pastelle_pair and
+pastelle_pair_1200 model, at both grades. The drop is analysed at the typical
+supply of 0.7 V, so 1% is 7 mV. The analysis assumes 2 mW for each SRAM macro, so the IR figures are
 estimates.
 
-Cells are mainly LVT. SLVT is allowed on at most 32% of the cells.
+Cells are mainly LVT. SLVT is allowed on at most 32% of the cells at both
+grades, the SLVT cells that the 1.2 GHz grade's resizing brings in included.
 
 Resets
 ------
@@ -429,9 +519,10 @@ Each reset passes a two-stage synchronizer in its own domain, for assertion as
 well as release, and only the synchronized reset reaches logic. Control
 registers take a synchronous reset. Datapath registers, RAM contents and the
 forwarding registers of both chains and the ring take none. A pin edge reaches
-the logic at the second clock edge after it, or at the third when the first
-stage resolves late. The effect of each reset at the ports is given in
-*Pastelle-SA interface*, section "Resets".
+the logic at the second clock edge after it arrives at the first stage, or at
+the third when the first stage resolves late, and it arrives there within one
+``clk`` period of the grade (section "Crossing bounds"). The effect of each
+reset at the ports is given in *Pastelle-SA interface*, section "Resets".
 
 A reset of ``clk`` alone also lowers the commit and clear acknowledges. A
 commit still pending on the ring side then sees no acknowledge, and it is taken
@@ -440,9 +531,34 @@ again once the reset ends.
 A reset of ``ring_clk`` alone clears the ring registers and drops the commit
 and clear requests, while the clk domain keeps its active configuration. A
 commit that the clk domain has already copied is dropped as well, because the
-clk side applies its copy only if the request still stands 4 cycles later. The
-synchronized request falls at most 3 clk cycles after the ring registers are
-cleared, so a copy taken while they changed is not applied.
+clk side applies its copy only if the request still stands 4 cycles later.
+
+The commit request falls at the ``ring_clk`` edge that clears the ring
+registers, and it reaches the first stage of its synchronizer within one
+``clk`` period of the grade, so that stage takes the fall at the first ``clk``
+edge after the clear or at the next, one edge later if it resolves late, and
+the second stage passes it on one edge after that. The synchronized request
+therefore falls at most 3 ``clk`` cycles after the first ``clk`` edge that
+follows the clear, at both grades:
+
+==========  ============================  ================================
+grade       after the first clk edge      after the clear itself
+==========  ============================  ================================
+1.067 GHz   3 cycles, 2,812.5 ps          at most 4 periods, 3.75 ns
+1.2 GHz     3 cycles, 2,499.9 ps          at most 4 periods, 3.33 ns
+==========  ============================  ================================
+
+Both lie within the 4 ns ``ring_clk`` period that follows the clear. A copy
+taken at that first edge or later, which includes every copy taken while the
+registers changed, is checked in its fourth cycle against a request that has
+already fallen, and is not applied. The request then stays low for at least
+the length of the ring reset, 4 ``ring_clk`` cycles (16 ns in the bench), or
+17 ``clk`` cycles at 937.5 ps and 19 at 833.3 ps, so the synchronizer cannot
+miss the fall. The count rests on the crossing bound being one period of the
+grade: with a bound of 937.5 ps at the 833.3 ps period, the fall could reach
+the first stage after the second ``clk`` edge, and the synchronized request
+could fall 4 cycles after the first edge, in the very cycle that applies a
+copy taken at that edge.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
@@ -461,20 +577,25 @@ forwarding registers of a row or ring of N instances           3N        N
 all instances together at power-up                             3N + 8    N + 4
 =============================================================  ========  ==========
 
-In the clk domain we keep the logic in reset for at least 5 cycles (4.7 ns),
-longer than one ring_clk period, so that the ring side samples the lowered
-acknowledges and cleared status levels at least once.
+In the clk domain we keep the logic in reset for at least 5 cycles, longer
+than one ring_clk period at both grades (4.69 ns at 937.5 ps and 4.17 ns at
+833.3 ps), so that the ring side samples the lowered acknowledges and cleared
+status levels at least once. Four cycles would not do at either grade (3.75
+and 3.33 ns), so the table holds for both.
 
 At power-up the forwarding registers and the synchronizers hold random
 values. With both chain inputs idle at the west end, every forwarding register
 of a row of N instances holds an empty beat after 3N edges, and the
 single-instance length on top gives each instance a full reset on a clean
-chain. A row of eight needs 32 clk cycles (30 ns), and a ring of 16 instances
-20 ring_clk cycles (80 ns). A common reset of 10 cycles, for example, would let
-random beats of the western instances reach instance 7, and one with valid 1,
-type 6 and ID 7 would be taken as a centroid. The row bench
-(``make check-row-reset``) holds eight instances, starts them from random
-contents and resets them together for exactly these lengths.
+chain. A row of eight needs 32 clk cycles (30 ns at 937.5 ps, 26.7 ns at
+833.3 ps), and a ring of 16 instances 20 ring_clk cycles (80 ns). A common
+reset of 10 cycles, for example, would let random beats of the western
+instances reach instance 7, and one with valid 1, type 6 and ID 7 would be
+taken as a centroid. The row bench (``make check-row-reset``) holds eight
+instances, starts them from random contents and resets them together for
+exactly these lengths. It runs at 937.5 ps only, because its period is fixed
+in the locked bench. The lengths are counted in cycles and the RTL is the same
+at both grades, but no row bench has run at 833.3 ps.
 
 Hazards
 -------
@@ -518,11 +639,12 @@ come with the test enable tied low, and the scan stage connects it to
 synchronizers pass the pin straight through, and the tester controls reset
 directly.
 
-=======  =========  ===========  ==========  ==========
-mode     scan_en    test_mode    clk         ring_clk
-=======  =========  ===========  ==========  ==========
-func     0          0            937.5 ps    4 ns
-shift    1          1            10 ns       10 ns
-=======  =========  ===========  ==========  ==========
+=======  =========  ===========  ==================  ================  ==========
+mode     scan_en    test_mode    clk, 1.067 GHz      clk, 1.2 GHz      ring_clk
+=======  =========  ===========  ==================  ================  ==========
+func     0          0            937.5 ps            833.3 ps          4 ns
+shift    1          1            10 ns               10 ns             10 ns
+=======  =========  ===========  ==================  ================  ==========
 
-Uncertainty is 28 ps for setup and 8 ps for hold in both modes.
+Uncertainty is 28 ps for setup and 8 ps for hold in both modes, at both
+grades.

@@ -73,9 +73,9 @@ No class misses 833.3 ps at any stage, and every one keeps at least
   routing ended without overflow (at most 2 in one cell on any layer before
   its own repair), and the router left 0 markers. The block's static drop is
   0.94% (below), under its 1% without a stronger grid.
-- Hold at FF: the shift-mode ECO inserted 300 hold buffers (499 at
-  1.067 GHz), from the platform's LVT and SLVT buffers that the dont-use
-  list leaves; sign-off hold is +7.3 ps at FF.
+- Hold at FF: the final netlist holds 4,271 hold buffers, all LVT
+  (3,116 BUFx2 and 1,155 BUFx4), against 3,774 at 1.067 GHz; the shift-mode
+  ECO added 300 of them (499 at 1.067 GHz). Sign-off hold is +7.3 ps at FF.
 
 No RTL change was needed, so no patch exists, and no internal name or MAC
 array offset moved (``check-activity`` at 833.3 ps passes).

@@ -26,6 +26,8 @@ run    record      stage       setup WNS   TNS       hold WNS  overflow  markers
 018    `018`_      sign-off    +43.0 ps    0         +8.3 ps   0         0        18,104 um² (60%)
 027    `027`_      sign-off    +43.0 ps    0         +8.3 ps   0         0        18,104 um² (60%)
 028    `028`_      sign-off    +35.5 ps    0         +7.3 ps   0         0        18,211 um² (60%)
+029    `029`_      sign-off    +43.0 ps    0         +8.3 ps   0         0        18,104 um² (60%)
+029    `029`_      sign-off    +35.5 ps    0         +7.3 ps   0         0        18,211 um² (60%)
 =====  ==========  ==========  ==========  ========  ========  ========  =======  ================
 
 Run 001 gives synthesis's own timing with ideal clocks. Run 003 stitched the
@@ -51,7 +53,10 @@ Run 028 is the first layout of the 1.2 GHz grade, ``pastelle_sa_1200``, at
 833.3 ps: the release 1.0.1 recipe with the grade's Vt and sizing stage, its
 functional ECO margin and its hold-only shift pass. Its record gives the
 worst paths by class at placement and at the final stage for both grades.
-Its area counts the same memories and 48,160 cells.
+Its area counts the same memories and 48,160 cells. Run 029 is release 1.1:
+``make signoff`` from a clean checkout of commit ``9e84ac8``, which built
+both grades again with the layouts of runs 027 (first row, 937.5 ps) and 028
+(second row, 833.3 ps).
 
 The pair's runs build ``pastelle_pair`` on the block's latest run. Edge slack
 is the worst over every path from ``u_west`` into ``u_east`` in the flat run,
@@ -61,7 +66,8 @@ abstract with openings over the north pins. Run 016 is the pair on run 015's
 block, with no DRC marker, and runs 018 and 027 the releases' rebuilds of it,
 with each block at its own sign-off power of 53.1 mW. Run 028 is
 ``pastelle_pair_1200`` on run 028's 1.2 GHz block, at 833.3 ps and 57.9 mW
-a block, with the abstract's opening over ``ring_rst_n`` narrowed.
+a block, with the abstract's opening over ``ring_rst_n`` narrowed. Run 029
+rebuilt both pairs in release 1.1 (first row 1.067 GHz, second 1.2 GHz).
 
 =====  ==========  ==========  ==========  ============  ============  =======
 run    record      block run   edge setup  edge hold FF  drop VSS      markers
@@ -73,6 +79,8 @@ run    record      block run   edge setup  edge hold FF  drop VSS      markers
 018    `018`_      018         +409.5 ps   +54.4 ps      1.38%         0
 027    `027`_      027         +409.5 ps   +54.4 ps      1.38%         0
 028    `028`_      028         +356.6 ps   +57.9 ps      1.50%         0
+029    `029`_      029         +409.5 ps   +54.4 ps      1.38%         0
+029    `029`_      029         +356.6 ps   +57.9 ps      1.50%         0
 =====  ==========  ==========  ==========  ============  ============  =======
 
 .. _001: 001-first-synthesis.rst
@@ -92,5 +100,6 @@ run    record      block run   edge setup  edge hold FF  drop VSS      markers
 .. _025: 025-activity.rst
 .. _027: 027-release-1.0.1.rst
 .. _028: 028-grade-1200.rst
+.. _029: 029-release-1.1.rst
 .. _010: 010-pair-layout.rst
 .. _011: 011-pair-flat-timing.rst

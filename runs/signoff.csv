@@ -14,6 +14,21 @@ pastelle_pair,setup_slack_ns,-0.128842
 pastelle_pair,synth_cells,2
 pastelle_pair,timed_endpoints,1280
 pastelle_pair,wire_length_um,639.691
+pastelle_pair_1200,bench_cycles,49901
+pastelle_pair_1200,bench_mac_columns,32
+pastelle_pair_1200,cell_area_um2,1.3122
+pastelle_pair_1200,core_area_um2,940.585
+pastelle_pair_1200,die_area_um2,63059.5
+pastelle_pair_1200,excepted_endpoints,8
+pastelle_pair_1200,exceptions,4
+pastelle_pair_1200,hold_slack_ns,-0.221842
+pastelle_pair_1200,max_delays_ns,0.8333
+pastelle_pair_1200,period_ns,0.8333
+pastelle_pair_1200,power_mw,115.82
+pastelle_pair_1200,setup_slack_ns,-0.210963
+pastelle_pair_1200,synth_cells,2
+pastelle_pair_1200,timed_endpoints,1280
+pastelle_pair_1200,wire_length_um,639.411
 pastelle_sa,bench_centroid_cycles,2856
 pastelle_sa,bench_cycles,30424
 pastelle_sa,bench_mac_columns,32
@@ -32,3 +47,21 @@ pastelle_sa,setup_slack_ns,0.042981
 pastelle_sa,synth_cells,40172
 pastelle_sa,timed_endpoints,60951
 pastelle_sa,wire_length_um,460900
+pastelle_sa_1200,bench_centroid_cycles,2856
+pastelle_sa_1200,bench_cycles,31158
+pastelle_sa_1200,bench_mac_columns,32
+pastelle_sa_1200,bench_tile_load_cycles,705
+pastelle_sa_1200,cell_area_um2,9048.01
+pastelle_sa_1200,centroid_cycles_at_32_columns,2856
+pastelle_sa_1200,core_area_um2,30104.3
+pastelle_sa_1200,die_area_um2,30958.7
+pastelle_sa_1200,excepted_endpoints,1174
+pastelle_sa_1200,exceptions,12
+pastelle_sa_1200,hold_slack_ns,0.007338
+pastelle_sa_1200,max_delays_ns,0.8333
+pastelle_sa_1200,period_ns,0.8333
+pastelle_sa_1200,power_mw,57.9044
+pastelle_sa_1200,setup_slack_ns,0.03549
+pastelle_sa_1200,synth_cells,40403
+pastelle_sa_1200,timed_endpoints,60950
+pastelle_sa_1200,wire_length_um,449715

@@ -172,7 +172,8 @@ crossing bounds stay under two ``clk`` periods, and the reset lengths stay
 longer than a ``ring_clk`` period. Run 028 (record 028) is the first layout
 of the grade: it found 833.3 ps closed with the release recipe (+35.5 ps of
 setup at sign-off), a block drop of 0.94% and a chip-grid drop of 1.50%.
-The release 1.1 run covers every row below from one clean checkout.
+Run 029, the release 1.1 run of ``make signoff`` from one clean checkout
+(record 029), covers every row below.
 
 .. list-table::
    :header-rows: 1
@@ -199,8 +200,7 @@ The release 1.1 run covers every row below from one clean checkout.
        build alone.
      - ``make signoff``, which builds and signs off both grades, and the
        project check ``check-handoff-release``, which compares the 1.067 GHz
-       hand-off with the release 1.0.1 manifest byte for byte, in the release
-       1.1 run.
+       hand-off with the release 1.0.1 manifest byte for byte, in run 029.
    * - S2
      - The pair's inputs did not follow the grade: the block's build folder,
        the configuration's macro paths, the block power of 53.1 mW (run 027),
@@ -218,8 +218,8 @@ The release 1.1 run covers every row below from one clean checkout.
        SS of release 1.0.1 (run 027), not the plan's 937.5 ps, so that the
        hand-off stays equal to that release (*Pastelle-SA integration*,
        section "Hand-off").
-     - ``check-pair-grade``, which must fail on a 1.067 GHz block under
-       pastelle_pair_1200; ``flat-timing`` at 833.3 ps for
+     - ``check-pair-grade``, seen to fail on a 1.067 GHz block under
+       pastelle_pair_1200 (``check-pair-grade-bad``, runs 028 and 029); ``flat-timing`` at 833.3 ps for
        pastelle_pair_1200; and ``check-handoff-grade``, which reads each
        grade's hand-off Liberty for the cell name and ``minimum_period``.
    * - S3
@@ -237,7 +237,7 @@ The release 1.1 run covers every row below from one clean checkout.
        hold-only pass in shift mode (``7_eco_shift_hold``) follows it, and
        the final stage reports both modes. The 1.067 GHz flow keeps its
        stages.
-     - The final mode report of the release 1.1 run
+     - The final mode report of run 029
        (``build/pastelle_sa_1200/8_final_modes.txt``: func and shift at SS
        and FF), and sign-off's slack in shift mode.
    * - S4

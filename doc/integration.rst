@@ -337,7 +337,7 @@ file                      content
 Without ``RUN`` the target fails and writes no manifest.
 
 Each grade has its own hand-off. ``make GRADE=1200 handoff RUN=NNN``, where
-NNN is the number of the release 1.1 run, builds that of the 1.2 GHz grade
+NNN is the run (029 for release 1.1), builds that of the 1.2 GHz grade
 into ``build/handoff_1200/``, with the same 15 files and a manifest. Its cell
 is named ``pastelle_sa_1200`` in the LEF, the GDS, the netlist, the Liberty
 views and the SPEF, the SDC's ``current_design`` names it too, and the files

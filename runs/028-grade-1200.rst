@@ -23,9 +23,9 @@ Worst paths by class
 --------------------
 
 Synthesis maps at the constraints' period, so the netlist of the 1.2 GHz
-grade is not the 1.067 GHz one under a shorter clock: gatesyn estimated the
-833.3 ps clock missed by 6 ps on the port path ``u_bcast.stage3_data[82]``
-to ``bc_out_data[82]`` (FLOW-040, -046), with 40,410 cells against the
+grade is not the 1.067 GHz one under a shorter clock: synthesis estimated
+the 833.3 ps clock missed by 6 ps on the port path ``u_bcast.stage3_data[82]``
+to ``bc_out_data[82]``, with 40,410 cells against the
 release's 40,403 at 937.5 ps. ``scripts/path_classes.tcl`` reports the
 worst setup slack of each class of paths that the plan named, at placement
 (estimated wires, ideal clocks) and on the final database (extracted wires,

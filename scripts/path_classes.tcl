@@ -1,5 +1,5 @@
 # Worst setup slack of each class of paths that the 1.2 GHz closure reads,
-# on one stage database (laypnr; STAGE_INPUT, STAGE_SDC, STAGE_CORNERS as
+# on one stage database (layout tool; STAGE_INPUT, STAGE_SDC, STAGE_CORNERS as
 # in a flow stage, CLASS_SPEF for a routed stage). Prints one CLASS line a
 # class; a class with no path fails.
 

@@ -19,8 +19,8 @@ define equiv_rtl_job
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
   - ['in/net.v', 'in/ref.v.boxes']
-verilog_design1_top: '$(DESIGN)'
-verilog_design2_top: '$(DESIGN)'
+verilog_design1_top: '$(TOP)'
+verilog_design2_top: '$(TOP)'
 liberty_files: $(EQUIV_LIB_LIST)
 mode: replace
 golden_x: dont_care
@@ -41,8 +41,8 @@ endef
 
 define equiv_layout_job
 input_paths: ['in/synth.v', 'in/net.v']
-verilog_design1_top: '$(DESIGN)'
-verilog_design2_top: '$(DESIGN)'
+verilog_design1_top: '$(TOP)'
+verilog_design2_top: '$(TOP)'
 liberty_files: $(EQUIV_LIB_LIST)
 clock: ['clk', 'ring_clk']
 control_rule: off
@@ -68,14 +68,14 @@ equiv_run_bad = cd $(EQUIV_DIR)/$(1) && $(PIN) $(EQUIV_TOOL) --config job.yaml >
   if [ $$status -eq 1 ]; then echo "equivalence, $(1): FAIL as it must, on $(2)"; \
   else echo "equivalence, $(1): exit $$status on $(2), where a difference was due"; exit 1; fi
 
-.PHONY: equiv equiv-inputs equiv-rtl equiv-layout equiv-bad
+.PHONY: equiv equiv-inputs equiv-rtl equiv-layout equiv-bad equiv-synth
 
 equiv: equiv-rtl equiv-layout equiv-bad
 
 equiv-inputs: $(BUILD)/$(EQUIV_STAGE).odb
 	@rm -rf build/equiv
 	@mkdir -p build/equiv/rtl/in build/equiv/layout/in build/equiv/layout_bad/in build/equiv/rtl_bad/in
-	$(SYNTH_TOOL) ref --top $(DESIGN) $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --blackbox ,$(EQUIV_BOXES)) \
+	$(SYNTH_TOOL) ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --blackbox ,$(EQUIV_BOXES)) \
 	  --remove-port scan_out -o build/equiv/rtl/in/ref.v --findings build/equiv/rtl/in/findings.txt $(SOURCES) > build/equiv/ref.log 2>&1 \
 	  || { tail -5 build/equiv/ref.log; exit 1; }
 	STAGE_INPUT=$(BUILD)/$(EQUIV_STAGE).odb NETLIST_OUTPUT=build/equiv/net_with_scan.v $(PNR_RUN) flow/netlist.tcl > build/equiv/netlist.log 2>&1 \
@@ -112,3 +112,15 @@ equiv-bad: equiv-inputs
 
 space := $(subst ,, )
 comma := ,
+
+# The RTL proof alone, of the synthesized netlist, before any layout
+# (revision eco1 in CI, whose layout starts from the release's)
+equiv-synth: $(BUILD)/synth.v
+	@rm -rf build/equiv
+	@mkdir -p build/equiv/rtl/in
+	$(SYNTH_TOOL) ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --blackbox ,$(EQUIV_BOXES)) \
+	  --remove-port scan_out -o build/equiv/rtl/in/ref.v --findings build/equiv/rtl/in/findings.txt $(SOURCES) > build/equiv/ref.log 2>&1 \
+	  || { tail -5 build/equiv/ref.log; exit 1; }
+	python3 tools/drop_scan_out.py $(BUILD)/synth.v build/equiv/rtl/in/net.v
+	echo "$$equiv_rtl_job" > build/equiv/rtl/job.yaml
+	@$(call equiv_run,rtl)

@@ -33,8 +33,9 @@ SYNTH_UNMATCHED := \[SDC-002\]
 SYNTH_RELAXED := FLOW-04[02]
 PNR_UNMATCHED := STA-03(49|5[0-9]|6[0-9])|STA-047[0-9]|STA-3294
 
-# Pictures go into runs/ shrunk to a few colours
-IMAGE_SHRINK = magick $(1) -resize 600x -colors 16 $(2)
+# Pictures go into runs/ shrunk to a few colours, with the marks of an ECO's
+# cells drawn on first where a file of draw commands is given
+IMAGE_SHRINK = magick $(1) $(if $(3),-draw "$$(cat $(3))") -resize 600x -colors 16 $(2)
 
 # Four-state simulation for the project checks
 SIM_RUN = $(SIM_TOOL) sim

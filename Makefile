@@ -68,6 +68,9 @@ $(BUILD)/$(1).odb: $(BUILD)/stamps/$(1)
 	$$(call unmatched,$(LOGS)/$(1).log,$$(PNR_UNMATCHED))
 endef
 
+# The release's layout stages. Revision eco1 makes its 8_final.odb by the ECO
+# stages of eco/eco.mk, from the release's routed database.
+ifeq ($(REVISION),)
 $(eval $(call layout_stage,2_floorplan,$(BUILD)/synth.v,flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl))
 $(eval $(call layout_stage,3_scan,$(BUILD)/2_floorplan.odb,flow/scan_swap.tcl))
 $(eval $(call layout_stage,4_global_place,$(BUILD)/3_scan.odb,flow/global_place.tcl))
@@ -89,6 +92,11 @@ $(eval $(call layout_stage,7_eco,$(BUILD)/7_eco_shift.odb,flow/eco.tcl,slow fast
 $(eval $(call layout_stage,7_eco_shift_hold,$(BUILD)/7_eco.odb,flow/eco.tcl,slow fast,constraints/shift.sdc))
 $(eval $(call layout_stage,8_final,$(BUILD)/7_eco_shift_hold.odb,flow/final.tcl scripts/clock_report.tcl,slow fast))
 
+endif
+endif
+
+# Final timing of both modes at SS and FF: the 1.2 GHz grade and revision eco1
+ifneq ($(GRADE)$(REVISION),1067)
 final: $(BUILD)/8_final_modes.txt
 
 $(BUILD)/8_final_modes.txt: $(BUILD)/8_final.odb flow/mode_report.tcl constraints/shift.sdc
@@ -119,8 +127,9 @@ $(BUILD)/final.gds: $(BUILD)/stamps/gds
 # Picture of the routed block
 runs/$(DESIGN)_final.png: $(BUILD)/8_final.odb flow/picture.tcl
 	PICTURE_DEF=$(BUILD)/final.def PICTURE_FILE=$(BUILD)/final.png PICTURE_WIDTH=900 \
+	  PICTURE_MARK=$(PICTURE_MARK) PICTURE_MARK_DRAW=$(BUILD)/final_marks.txt \
 	  $(VIEWER_RUN) flow/picture.tcl > $(LOGS)/picture_final.log 2>&1 || { tail -20 $(LOGS)/picture_final.log; exit 1; }
-	$(call IMAGE_SHRINK,$(BUILD)/final.png,$@)
+	$(call IMAGE_SHRINK,$(BUILD)/final.png,$@,$(if $(PICTURE_MARK),$(BUILD)/final_marks.txt))
 
 # Views: one session a corner, from constraints without set_driving_cell,
 # whose cell would be counted into every arc of the model.
@@ -161,3 +170,4 @@ include tools/equiv.mk
 include flow/pair/pair.mk
 include flow/handoff.mk
 include checks/checks.mk
+include eco/eco.mk

@@ -294,3 +294,91 @@ Run 029, the release 1.1 run of ``make signoff`` from one clean checkout
        reset behaviour at the 833.3 ps period but not a late arrival at a
        first stage; that is bounded by the constraints, which sign-off
        times.
+
+Functional ECO (release 1.2)
+----------------------------
+
+The plan's section on the functional ECO of the parameter preload was given
+with the requirements, the earlier findings and the project as released to a
+reviewer who had no part in it, and a second reading of the same section was
+made by another reviewer with the same material. The figures held: 216 reads
+of weight RAM 0 outside centroids in release 1.1 (12 + 65 + 65 + 74), 24 under
+the new rule in the workload and basic runs, centroid and tile load cycles
+unchanged, and the chip-enable slacks of run 028. Both readings found the
+faults E1 to E5, and the plan was fixed as below. Record 030 covers the ECO
+runs and record 031 the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - E1
+     - With weight writes no longer restarting the preload, a load of scale 0
+       rows 0 to 50 sent right after a load of rows 51 to 62 writes rows 0 to
+       4 in the cycles of preload steps 3, 5, 7, 9 and 11. The write takes the
+       single port and the RAM returns the old row, so five parameter rows
+       fill with it while ``loaded`` still rises. A load just after reset does
+       the same, a 64-row load writes row 63 during the second preload step,
+       and a load during a centroid spoils the parameters of a centroid sent
+       after it.
+     - high
+     - In a cycle that writes the held scale's RAM, at any row, the preload
+       neither reads nor advances (``held_write``), and a half row at rows 51
+       to 62 restarts it (``parameter_beat``). Both are decoded a cycle ahead
+       from the broadcast port's registers.
+     - The directed runs of ``eco/pastelle_preload_tb.sv`` against the model
+       (``make REVISION=eco1 check-preload-eco1``): split, reset, full, gaps,
+       other_scale and busy, and the split run failing on a copy whose writes
+       no longer hold the preload. The same bench is an extra bench of both
+       eco1 sign-off configurations.
+   * - E2
+     - Patching only the fan-in cones of registers leaves the weight RAMs'
+       chip enables on the release 1.1 logic, which still enables RAM 0 in
+       each low-half cycle of rows 52 to 62 (35 reads where 24 are due), and
+       equiv fails on the macro's input.
+     - high
+     - The patch (``eco/netlist_diff.py``) compares every point that
+       equivalence compares, register next states with their clock-gate
+       enables, macro inputs and outputs, and copies the cone of each point
+       that differs. It found 62 such points at each grade, the three chip
+       enables among them.
+     - equiv of each eco1 block against its eco1 netlist, and the preload
+       counts of ``check-activity-eco1`` on the eco1 RTL (records 030, 031).
+   * - E3
+     - ``[frozen]`` in the released configurations cannot pass: their design
+       files list release 1.1's RTL, so the rtl check fails on the patched
+       netlist, and pointing them at the patched RTL would change the start
+       database as well.
+     - high
+     - The ECO'd block is a revision with levels of its own, whose design
+       files list a copy of ``rtl/`` with ``eco/preload.patch`` applied, with
+       locked copies of their grade's limits. ``rtl/`` stays release 1.1's.
+     - ``make signoff`` on the four eco1 levels and the lock check (record
+       031).
+   * - E4
+     - A new flop hung on the nearest leaf buffer lands among the gated
+       parameter flops, for example under the layer-1 bias gate, and clocks
+       only when that gate opens. Restarts are missed and equiv fails on the
+       register's clock.
+     - medium
+     - Both new flops are ungated in the eco1 netlist, so each hangs on a leaf
+       whose path to ``clk`` runs through buffers only, that of the nearest
+       flop in one of the shortest chains, and follows that flop in its chain.
+       No clock-tree cell is added, moved or resized.
+     - equiv (clocks item), ``[frozen]`` clock_tree (only the two flops added)
+       and ``check-scan-shift`` on the eco1 blocks (records 030, 031).
+   * - E5
+     - Taking the activity checks out of the lock to assert the new count
+       would break CI, since the check simulates release 1.1's RTL, which
+       gives 216.
+     - medium
+     - The testbench stays locked whole. The count is asserted by
+       ``eco/activity_checks.patch`` on a copy of the activity checks, run on
+       the eco1 RTL.
+     - ``make REVISION=eco1 check-activity-eco1`` in CI and in ``make
+       signoff``, and its run on release 1.1's RTL, which must fail on 216.

@@ -69,6 +69,32 @@ under 10 ps, a hold-only pass in shift mode follows it, and the final stage
 reports both modes at SS and FF. The 1.067 GHz grade keeps the flow and
 settings of release 1.0.1.
 
+Revision eco1
+-------------
+
+Revision eco1 (release 1.2) changes when the parameter preload restarts, and
+nothing else. It is made as a functional ECO on the routed database of each
+grade's release, so the outline, pins, placement of every kept cell, clock
+tree, power grid, abstract and timing budgets stay those of release 1.1. The
+RTL in ``rtl/`` stays release 1.1's, and ``eco/preload.patch`` holds the
+change, which make applies to a copy in ``build/eco1/rtl/``. The revision has
+levels of its own, so that the released levels keep signing off their own
+RTL.
+
+===========================  =========  =====  ========================================  ==================================
+name                         grade      level  design file                               build folder
+===========================  =========  =====  ========================================  ==================================
+``pastelle_sa_eco1``         1.067 GHz  block  ``designs/pastelle_sa_eco1.json``         ``build/pastelle_sa_eco1/``
+``pastelle_pair_eco1``       1.067 GHz  pair   ``designs/pastelle_pair_eco1.json``       ``build/pastelle_pair_eco1/``
+``pastelle_sa_1200_eco1``    1.2 GHz    block  ``designs/pastelle_sa_1200_eco1.json``    ``build/pastelle_sa_1200_eco1/``
+``pastelle_pair_1200_eco1``  1.2 GHz    pair   ``designs/pastelle_pair_1200_eco1.json``  ``build/pastelle_pair_1200_eco1/``
+===========================  =========  =====  ========================================  ==================================
+
+``make REVISION=eco1`` (with ``GRADE=1200`` for the faster grade) builds the
+revision on top of the grade's release build. The hand-off keeps the grade's
+cell name, ``pastelle_sa`` or ``pastelle_sa_1200``. Section "Memory and
+accumulator activity" gives the preload rule of both revisions.
+
 Units and data flow
 -------------------
 
@@ -353,12 +379,48 @@ RAM of the running scale and the accumulators are therefore enabled in all
 preload rows.
 
 A weight load of R rows writes R rows into the RAM of the selected scale, one
-in the cycle after each high half arrives, and no other RAM. Each weight write
-restarts the preload of scale 0, which reads row 51 of weight RAM 0 in every
-cycle between two writes and then all 12 rows after the last one. A load of R
-rows sent back to back thus also costs up to R + 11 reads of weight RAM 0 (74
-for the loads of 63 rows in the bench), of which only the last 12 are kept.
-After a reset the preload reads the 12 rows of scale 0 once.
+in the cycle after each high half arrives, and no other RAM. After a reset
+the preload reads the 12 rows of scale 0 once. What a load costs in preload
+reads depends on the revision.
+
+In release 1.1 each weight write restarts the preload of scale 0, which
+reads row 51 of weight RAM 0 in every cycle between two writes and then all
+12 rows after the last one. A load of R rows sent back to back thus also
+costs up to R + 11 reads of weight RAM 0 (74 for the loads of 63 rows in the
+bench), of which only the last 12 are kept.
+
+In revision eco1 the preload restarts only for a weight half row of the
+scale that the parameter registers hold or are loading (``loaded_scale``) at
+rows 51 to 62, and ``loaded`` falls with the first such half row, so the MLP
+waits for the new parameters as it does after reset. The next half row of
+such rows, one cycle later in a load sent back to back, restarts it again,
+so the preload reads nothing while they arrive and 12 rows after the last
+one. In a cycle that writes the RAM of ``loaded_scale``, at any row, the
+preload neither reads nor advances, because the write takes the single port
+and the RAM would return the old contents of the row being written. A load
+of another scale, or of rows 0 to 50 or 63 only, costs no read of the held
+scale's RAM. The row and scale of a half row are decoded from the broadcast
+port's registers one cycle ahead and registered, so the restart and the
+hold reach the weight RAMs' chip enables from flip-flops alone.
+
+====================================  ============  ============
+reads of weight RAM 0 (RAMs 0, 1, 2)  release 1.1   eco1
+outside centroids, scale 0 held
+====================================  ============  ============
+after a reset                         12            12
+load of scale 0, rows 0 to 63         up to 74      12
+load of scale 1 or 2, rows 0 to 63    up to 74      0
+workload run, each instance           216, 0, 0     24, 0, 0
+basic run, west instance               216, 0, 0     24, 0, 0
+basic run, east instance               290, 0, 0     24, 0, 0
+====================================  ============  ============
+
+The release 1.1 figures of a load are upper bounds (R + 11 for R = 63),
+and the workload's 216 is 12 + 65 + 65 + 74. In both pair bench runs each
+instance loads the parameter rows of scale 0 once after the reset (the east
+instance of the basic run takes a fourth load), so the eco1 count is the 12
+reads after the reset and the 12 after that load. Centroid cycles (2,856) and
+tile load cycles (705) are the same in both revisions.
 
 The block is idle in a cycle when, in that cycle and the four before it, its
 synchronized reset is high, the broadcast port takes no tile or weight beat,

@@ -15,8 +15,26 @@ else
 $(error GRADE is one of $(GRADES), not '$(GRADE)')
 endif
 
-DESIGN := pastelle_sa$(GRADE_SUFFIX)
-PAIR := pastelle_pair$(GRADE_SUFFIX)
+# Revisions. REVISION=eco1 selects the functional ECO of release 1.2 on top
+# of the grade's release build (eco/eco.mk): levels, design files and build
+# folders of their own, started from the release's routed database. The
+# hand-off keeps the grade's cell name (HANDOFF_CELL).
+REVISION ?=
+REVISIONS := eco1
+
+ifeq ($(REVISION),)
+REVISION_SUFFIX :=
+else ifeq ($(REVISION),eco1)
+REVISION_SUFFIX := _eco1
+PAIR_DESIGN_FILE := designs/pastelle_pair$(GRADE_SUFFIX)_eco1.json
+else
+$(error REVISION is empty or one of $(REVISIONS), not '$(REVISION)')
+endif
+
+RELEASE_DESIGN := pastelle_sa$(GRADE_SUFFIX)
+HANDOFF_CELL := $(RELEASE_DESIGN)
+DESIGN := pastelle_sa$(GRADE_SUFFIX)$(REVISION_SUFFIX)
+PAIR := pastelle_pair$(GRADE_SUFFIX)$(REVISION_SUFFIX)
 DESIGN_FILE := designs/$(DESIGN).json
 SETTINGS := flow/settings$(GRADE_SUFFIX).tcl
 PAIR_SETTINGS := flow/pair/settings$(GRADE_SUFFIX).tcl

@@ -75,3 +75,15 @@ simulation-only (it stands outside synthesis), so the netlists are unchanged.
 The row bench of record 024 then showed that from a random start the
 synchronized reset can be low at an edge at time 0 and high at the next, so
 the hold-off now waits until the reset has been low at two edges in a row.
+
+**Parameter preload (revision eco1, release 1.2).** Release 1.1 restarts the
+preload on every weight write, which costs 216 reads of weight RAM 0 outside
+centroids in the pair bench's workload where 24 are needed (record 025). The
+change goes into both released layouts as a functional ECO, so ``rtl/``
+stays release 1.1's and is locked, and the change is ``eco/preload.patch``,
+which make applies to a copy in ``build/eco1/rtl/``. It touches the
+broadcast port (four outputs that show the half row in flight), the top
+level and the MLP (their wiring) and the parameter registers (the restart on
+a parameter half row of the held scale, and the hold in a cycle that writes
+its RAM), and keeps the names that the locked activity checks bind. Records
+030 and 031 give the ECO and its sign-off.

@@ -1,0 +1,102 @@
+{
+  "top": "pastelle_sa",
+  "files": [
+    "build/eco1/rtl/pastelle_pkg.sv",
+    "build/eco1/rtl/pastelle_sync.sv",
+    "build/eco1/rtl/pastelle_reset_sync.sv",
+    "build/eco1/rtl/pastelle_clock_gate.sv",
+    "build/eco1/rtl/pastelle_sram_256x128.sv",
+    "build/eco1/rtl/pastelle_sram_64x256.sv",
+    "build/eco1/rtl/pastelle_sram_128x64_1r1w.sv",
+    "build/eco1/rtl/pastelle_bcast.sv",
+    "build/eco1/rtl/pastelle_centroids.sv",
+    "build/eco1/rtl/pastelle_coord_mem.sv",
+    "build/eco1/rtl/pastelle_feature_mem.sv",
+    "build/eco1/rtl/pastelle_index_mem.sv",
+    "build/eco1/rtl/pastelle_ball_query.sv",
+    "build/eco1/rtl/pastelle_fill.sv",
+    "build/eco1/rtl/pastelle_gather.sv",
+    "build/eco1/rtl/pastelle_requant.sv",
+    "build/eco1/rtl/pastelle_mac_array.sv",
+    "build/eco1/rtl/pastelle_pool.sv",
+    "build/eco1/rtl/pastelle_parameters.sv",
+    "build/eco1/rtl/pastelle_mlp.sv",
+    "build/eco1/rtl/pastelle_result.sv",
+    "build/eco1/rtl/pastelle_ring.sv",
+    "build/eco1/rtl/pastelle_cdc.sv",
+    "build/eco1/rtl/pastelle_sa.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.8333,
+      "target_ns": 0.8333
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "pastelle_sa_tb",
+    "files": [
+      "tb/pastelle_model.sv",
+      "tb/pastelle_sa_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +period_ns=0.8333",
+      "+test=pipeline +period_ns=0.8333",
+      "+test=overflow +period_ns=0.8333",
+      "+test=tiles +period_ns=0.8333",
+      "+test=hazards +period_ns=0.8333",
+      "+test=backpressure +period_ns=0.8333",
+      "+test=extremes +period_ns=0.8333",
+      "+test=reset_clk +period_ns=0.8333",
+      "+test=reset_ring +period_ns=0.8333",
+      "+test=reset_commit +period_ns=0.8333",
+      "+test=random +seed=1 +period_ns=0.8333",
+      "+test=random +seed=2 +period_ns=0.8333"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/pastelle_model.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x256",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/settings_1200.tcl",
+    "sdc": [
+      "constraints/func.sdc",
+      "constraints/shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "centroid_cycles_at_32_columns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

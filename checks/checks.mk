@@ -1,7 +1,7 @@
 # Project checks beside sign-off: bench runs, the four-state reset check, the
 # target check on the layout, equivalence, and the CI and sign-off entry points.
 
-CHECK_OUT := build/checks$(GRADE_SUFFIX)
+CHECK_OUT := build/checks$(GRADE_SUFFIX)$(REVISION_SUFFIX)
 RTL_FILES := $(call json_field,$(DESIGN_FILE)," ".join(d["files"]))
 # The benches' clk period, as sign-off's bench of the grade gives it
 BENCH_PERIOD := +period_ns=$(call json_field,$(DESIGN_FILE),next(c["period_ns"] for c in d["clocks"] if c["port"] == "clk"))
@@ -11,7 +11,8 @@ MODEL_FILES := models/fakeram_256x128.v models/fakeram7_64x256.v models/fakeregf
   check-scan-shift check-scan-shift-bad check-vt-share check-clock-figures check-view-timing check-layout check-handoff-timing check-handoff-timing-bad \
   check-handoff-repeat \
   ci-signoff-block ci-mutants-block ci-signoff-pair ci-coverage-pair ci-lane-block ci-lane-pair-bench ci-lane-pair-coverage ci-lane-flow \
-  signoff-block-run signoff-pair-run signoff-inputs signoff-checks-beside check-handoff-release check-handoff-grade check-handoff-grade-bad check-pair-grade check-pair-grade-bad
+  signoff-block-run signoff-pair-run signoff-inputs signoff-checks-beside check-handoff-release check-handoff-grade check-handoff-grade-bad check-pair-grade check-pair-grade-bad \
+  check-handoff-lef-eco1
 
 # Four-state reset check, and the same run with an unknown chain input, which must fail
 check-reset-x:
@@ -97,11 +98,14 @@ check-activity:
 	@echo "activity check: pass in runs $(ACTIVITY_RUNS), and fails on fetch_valid, the scale 1 weight RAM enable and index_write stuck at 1"
 
 # Floorplan and scan targets on the layout, and on a copy with one east pin moved
+# Revision eco1 keeps the release's floorplan and is held to the targets on
+# its final layout (flow/grades.mk).
 TARGET_DEF ?= $(BUILD)/6_cts.def
+FLOORPLAN_BUILD ?= $(BUILD)
 
-check-targets-floorplan: $(BUILD)/2_floorplan.odb
+check-targets-floorplan: $(FLOORPLAN_BUILD)/2_floorplan.odb
 	@mkdir -p $(CHECK_OUT)
-	CHECK_FLOORPLAN=1 CHECK_DEF=$(BUILD)/2_floorplan.def $(PNR_RUN) checks/targets.tcl > $(CHECK_OUT)/targets_floorplan.log 2>&1 || { grep -E 'FAULT|TARGETS|Error' $(CHECK_OUT)/targets_floorplan.log; exit 1; }
+	CHECK_FLOORPLAN=1 CHECK_DEF=$(FLOORPLAN_BUILD)/2_floorplan.def $(PNR_RUN) checks/targets.tcl > $(CHECK_OUT)/targets_floorplan.log 2>&1 || { grep -E 'FAULT|TARGETS|Error' $(CHECK_OUT)/targets_floorplan.log; exit 1; }
 	@grep -E '^(start utilization|TARGETS)' $(CHECK_OUT)/targets_floorplan.log
 
 check-targets: check-targets-floorplan $(basename $(TARGET_DEF)).odb
@@ -119,6 +123,12 @@ check-targets: check-targets-floorplan $(basename $(TARGET_DEF)).odb
 	@grep -q 'is not a multiple of 1.728 um' $(CHECK_OUT)/targets_grid.log
 	@grep -q 'not exactly 1:2' $(CHECK_OUT)/targets_ratio.log
 	@echo "target check: pass, and fails on a moved east pin, a die off the 1.728 um grid and a die not 1:2"
+	@if grep -q 'NEW M7 ' $(TARGET_DEF); then \
+	  sed 's/NEW M7 /NEW M8 /' $(TARGET_DEF) > $(CHECK_OUT)/wires_m8.def; \
+	  if CHECK_DEF=$(CHECK_OUT)/wires_m8.def $(PNR_RUN) checks/targets.tcl > $(CHECK_OUT)/targets_m8.log 2>&1; then \
+	    echo "target check passed signal wires on M8"; exit 1; fi; \
+	  grep -q 'signal wire shapes on M8 or M9' $(CHECK_OUT)/targets_m8.log || { echo "target check: no M8 fault"; exit 1; }; \
+	  echo "target check: fails on the routed layout's M7 signal wires moved to M8"; fi
 
 # Checks on the routed layout and its views. They read the flow's outputs
 # and never rebuild them, so a missing file fails the check.
@@ -213,10 +223,10 @@ check-view-timing:
 # modes, one session each, and then the func SDC at SS with the setup delay
 # of bc_in_data[5] 5 ps later, which must fail
 HANDOFF_TIMING_OUT := $(CHECK_OUT)/handoff_timing
-HANDOFF_TIMING_FILES = $(HANDOFF)/$(DESIGN).v $(foreach corner,ss ff,$(HANDOFF)/$(DESIGN)_$(corner).spef \
+HANDOFF_TIMING_FILES = $(HANDOFF)/$(HANDOFF_CELL).v $(foreach corner,ss ff,$(HANDOFF)/$(HANDOFF_CELL)_$(corner).spef \
   $(HANDOFF)/sdc/func_$(corner).sdc $(HANDOFF)/sdc/shift_$(corner).sdc)
-HANDOFF_TIMING_SESSION = CHECK_SIDE=$$side CHECK_CORNER=$$corner CHECK_NETLIST=$(HANDOFF)/$(DESIGN).v DESIGN_TOP=$(DESIGN) \
-  CHECK_SPEF=$(HANDOFF)/$(DESIGN)_$$corner.spef $(STA_RUN) checks/handoff_timing.tcl
+HANDOFF_TIMING_SESSION = CHECK_SIDE=$$side CHECK_CORNER=$$corner CHECK_NETLIST=$(HANDOFF)/$(HANDOFF_CELL).v DESIGN_TOP=$(HANDOFF_CELL) \
+  CHECK_SPEF=$(HANDOFF)/$(HANDOFF_CELL)_$$corner.spef $(STA_RUN) checks/handoff_timing.tcl
 
 check-handoff-timing:
 	$(call need_files,$(HANDOFF_TIMING_FILES))
@@ -273,47 +283,88 @@ check-handoff-repeat:
 	  echo "hand-off repeat check passed a manifest with one hash changed"; exit 1; fi
 	@echo "hand-off repeat check: $$(($$(wc -l < $(HANDOFF_REPEAT_OUT)/first.txt) - 1)) files repeat byte for byte in two builds, and a changed hash fails"
 
-# The 1.067 GHz hand-off against release 1.0.1's: the file lines of the
-# manifest of run 027 (checks/release-1.0.1-manifest.txt, copied from that
-# run's build/handoff/manifest.txt and listed in runs/027-release-1.0.1.rst)
-# must repeat, size and sha256 of all 15 files. A copy with one hash changed
-# must fail the comparison.
-RELEASE_MANIFEST := checks/release-1.0.1-manifest.txt
+# The release hand-off of each grade against release 1.1's manifest of that
+# grade: at 1.067 GHz release 1.0.1's (run 027, copied from that run's
+# build/handoff/manifest.txt), which release 1.1 kept, and at 1.2 GHz the
+# manifest of run 029, typed in from runs/029-release-1.1.rst. Size and
+# sha256 of all 15 files must repeat. The reference's comment lines are left
+# out of the comparison, and what remains must be the full file list. A copy
+# with one hash changed must fail the comparison.
+RELEASE_MANIFEST := $(if $(GRADE_SUFFIX),checks/release-1.1-1200-manifest.txt,checks/release-1.0.1-manifest.txt)
+RELEASE_NAME := $(if $(GRADE_SUFFIX),release 1.1 (run 029),release 1.0.1 (run 027))
 RELEASE_OUT := $(CHECK_OUT)/handoff_release
 
 check-handoff-release:
-	@test "$(GRADE)" = 1067 || { echo "check-handoff-release: the 1.067 GHz grade only"; exit 1; }
+	@test -z "$(REVISION)" || { echo "check-handoff-release: the release hand-off only, not revision $(REVISION)"; exit 1; }
 	@mkdir -p $(RELEASE_OUT)
 	$(MAKE) --no-print-directory handoff RUN=$(or $(RUN),release-check) > $(RELEASE_OUT)/handoff.log 2>&1 || { tail -20 $(RELEASE_OUT)/handoff.log; exit 1; }
 	sed -n '/^file bytes sha256/,$$p' $(HANDOFF)/manifest.txt > $(RELEASE_OUT)/built.txt
-	@diff $(RELEASE_MANIFEST) $(RELEASE_OUT)/built.txt > $(RELEASE_OUT)/built.diff || \
-	  { cat $(RELEASE_OUT)/built.diff; echo "HANDOFF RELEASE FAIL: the files above differ from release 1.0.1"; exit 1; }
+	grep -v '^#' $(RELEASE_MANIFEST) > $(RELEASE_OUT)/release.txt
+	@test "$$(head -1 $(RELEASE_OUT)/release.txt)" = "file bytes sha256" && test $$(wc -l < $(RELEASE_OUT)/release.txt) -eq 16 || \
+	  { echo "HANDOFF RELEASE FAIL: $(RELEASE_MANIFEST) does not list 15 files under its file line"; exit 1; }
+	@diff $(RELEASE_OUT)/release.txt $(RELEASE_OUT)/built.txt > $(RELEASE_OUT)/built.diff || \
+	  { cat $(RELEASE_OUT)/built.diff; echo "HANDOFF RELEASE FAIL: the files above differ from $(RELEASE_NAME)"; exit 1; }
 	@test $$(wc -l < $(RELEASE_OUT)/built.txt) -eq 16 || { echo "HANDOFF RELEASE FAIL: expected 15 files"; exit 1; }
 	@sed '3s/[0-9a-f]\{8\}$$/00000000/' $(RELEASE_OUT)/built.txt > $(RELEASE_OUT)/changed.txt
-	@if diff $(RELEASE_MANIFEST) $(RELEASE_OUT)/changed.txt > $(RELEASE_OUT)/changed.diff; then \
+	@if diff $(RELEASE_OUT)/release.txt $(RELEASE_OUT)/changed.txt > $(RELEASE_OUT)/changed.diff; then \
 	  echo "hand-off release check passed a manifest with one hash changed"; exit 1; fi
-	@echo "HANDOFF RELEASE PASS: all 15 files equal release 1.0.1's (run 027) byte for byte, and a changed hash fails"
+	@echo "HANDOFF RELEASE PASS: all 15 files of $(HANDOFF) equal $(RELEASE_NAME)'s ($(RELEASE_MANIFEST)) byte for byte, and a changed hash fails"
+
+# The eco1 hand-off's LEF against the LEF line of the grade's release
+# manifest, since the ECO must leave the abstract as released. The same
+# comparison on a copy with the digits of the SIZE line changed must fail.
+LEF_OUT := $(CHECK_OUT)/handoff_lef
+lef_line = echo "$(HANDOFF_CELL).lef $$(stat -c %s $(1)) $$(sha256sum < $(1) | cut -d' ' -f1)"
+
+check-handoff-lef-eco1:
+	@test "$(REVISION)" = eco1 || { echo "check-handoff-lef-eco1: run with REVISION=eco1"; exit 1; }
+	@mkdir -p $(LEF_OUT)
+	$(MAKE) --no-print-directory $(HANDOFF)/$(HANDOFF_CELL).lef > $(LEF_OUT)/handoff.log 2>&1 || { tail -20 $(LEF_OUT)/handoff.log; exit 1; }
+	@grep '^$(HANDOFF_CELL)\.lef ' $(RELEASE_MANIFEST) > $(LEF_OUT)/release.txt && test $$(wc -l < $(LEF_OUT)/release.txt) -eq 1 || \
+	  { echo "HANDOFF LEF FAIL: $(RELEASE_MANIFEST) has no single line for $(HANDOFF_CELL).lef"; exit 1; }
+	@$(call lef_line,$(HANDOFF)/$(HANDOFF_CELL).lef) > $(LEF_OUT)/built.txt
+	@diff $(LEF_OUT)/release.txt $(LEF_OUT)/built.txt > $(LEF_OUT)/built.diff || \
+	  { cat $(LEF_OUT)/built.diff; echo "HANDOFF LEF FAIL: $(HANDOFF)/$(HANDOFF_CELL).lef differs from the LEF of $(RELEASE_NAME)"; exit 1; }
+	@sed '0,/^ *SIZE /{/^ *SIZE /y/0123456789/1234567890/}' $(HANDOFF)/$(HANDOFF_CELL).lef > $(LEF_OUT)/changed.lef
+	@! cmp -s $(HANDOFF)/$(HANDOFF_CELL).lef $(LEF_OUT)/changed.lef || { echo "check-handoff-lef-eco1: the bad copy is the same as the LEF"; exit 1; }
+	@$(call lef_line,$(LEF_OUT)/changed.lef) > $(LEF_OUT)/changed.txt
+	@if diff $(LEF_OUT)/release.txt $(LEF_OUT)/changed.txt > $(LEF_OUT)/changed.diff; then \
+	  echo "hand-off LEF check passed a LEF with its SIZE line changed"; exit 1; fi
+	@echo "HANDOFF LEF PASS: $(HANDOFF)/$(HANDOFF_CELL).lef equals the LEF of $(RELEASE_NAME) byte for byte ($$(cut -d' ' -f2 $(LEF_OUT)/built.txt) bytes), and a LEF with its SIZE line changed fails"
 
 # Speed grade of the hand-off: the grade's cell in every file and never the
-# other grade's, and clk's minimum_period in its Liberty files
+# other grade's, and clk's minimum_period in its Liberty files, by the rule
+# of the revision
 check-handoff-grade:
 	@mkdir -p $(CHECK_OUT)
 	$(MAKE) --no-print-directory handoff RUN=$(or $(RUN),grade-check) > $(CHECK_OUT)/handoff_grade_build.log 2>&1 || { tail -20 $(CHECK_OUT)/handoff_grade_build.log; exit 1; }
-	python3 checks/handoff_grade.py $(GRADE) $(HANDOFF) > $(CHECK_OUT)/handoff_grade.log 2>&1 || \
+	python3 checks/handoff_grade.py $(GRADE) $(HANDOFF) $(REVISION) > $(CHECK_OUT)/handoff_grade.log 2>&1 || \
 	  { cat $(CHECK_OUT)/handoff_grade.log; exit 1; }
 	@cat $(CHECK_OUT)/handoff_grade.log
 
 # The same check on the hand-off with the netlist's module and the SS
-# Liberty's clk minimum_period of the other grade, which must fail
+# Liberty's clk minimum_period of the other grade, which must fail. For eco1
+# also on the hand-off with release 1.0.1's TT figure in the TT Liberty,
+# which the release rule of the 1.067 GHz grade would pass.
+ECO_BAD_PERIOD := 649.64856
+
 check-handoff-grade-bad:
 	@mkdir -p $(CHECK_OUT)
 	python3 tests/cases/handoff_grade_other.py $(GRADE) $(HANDOFF) $(CHECK_OUT)/handoff_grade_bad
-	@if python3 checks/handoff_grade.py $(GRADE) $(CHECK_OUT)/handoff_grade_bad > $(CHECK_OUT)/handoff_grade_bad.log 2>&1; then \
+	@if python3 checks/handoff_grade.py $(GRADE) $(CHECK_OUT)/handoff_grade_bad $(REVISION) > $(CHECK_OUT)/handoff_grade_bad.log 2>&1; then \
 	  cat $(CHECK_OUT)/handoff_grade_bad.log; echo "hand-off grade check passed a netlist and an SS Liberty of the other grade"; exit 1; fi
 	@grep -E '^(FAULT|HANDOFF GRADE)' $(CHECK_OUT)/handoff_grade_bad.log
-	@grep -q '^FAULT $(DESIGN).v: module ' $(CHECK_OUT)/handoff_grade_bad.log
-	@grep -q '^FAULT $(DESIGN)_ss.lib: clk minimum_period ' $(CHECK_OUT)/handoff_grade_bad.log
+	@grep -q '^FAULT $(HANDOFF_CELL).v: module ' $(CHECK_OUT)/handoff_grade_bad.log
+	@grep -q '^FAULT $(HANDOFF_CELL)_ss.lib: clk minimum_period ' $(CHECK_OUT)/handoff_grade_bad.log
 	@echo "hand-off grade check: fails on the netlist's module and the SS clk minimum_period of the other grade"
+ifneq ($(REVISION),)
+	python3 tests/cases/handoff_liberty_period.py $(HANDOFF) $(CHECK_OUT)/handoff_grade_bad_tt $(HANDOFF_CELL)_tt.lib $(ECO_BAD_PERIOD)
+	@if python3 checks/handoff_grade.py $(GRADE) $(CHECK_OUT)/handoff_grade_bad_tt $(REVISION) > $(CHECK_OUT)/handoff_grade_bad_tt.log 2>&1; then \
+	  cat $(CHECK_OUT)/handoff_grade_bad_tt.log; echo "hand-off grade check passed a TT Liberty with the timer's minimum_period in revision $(REVISION)"; exit 1; fi
+	@grep -E '^(FAULT|HANDOFF GRADE)' $(CHECK_OUT)/handoff_grade_bad_tt.log
+	@test $$(grep -c '^FAULT' $(CHECK_OUT)/handoff_grade_bad_tt.log) -eq 1 && grep -q '^FAULT $(HANDOFF_CELL)_tt.lib: clk minimum_period $(ECO_BAD_PERIOD)/' $(CHECK_OUT)/handoff_grade_bad_tt.log
+	@echo "hand-off grade check: fails in revision $(REVISION) on a TT clk minimum_period of $(ECO_BAD_PERIOD) ps"
+endif
 
 # The pair's block views from the pair's grade: the sign-off configuration's
 # block paths and Liberty files, the views that the pair's flow reads, and
@@ -360,9 +411,9 @@ CI_OUT := build/signoff-ci
 # and mutants, so its coverage and mutants run at the 1.067 GHz grade only.
 CI_BLOCK_CHECKS_1067 := lock,design,bench,coverage
 CI_BLOCK_CHECKS_1200 := lock,design,bench
-CI_BLOCK_CHECKS := $(CI_BLOCK_CHECKS_$(GRADE))
+CI_BLOCK_CHECKS := $(if $(REVISION),lock$(comma)design$(comma)bench,$(CI_BLOCK_CHECKS_$(GRADE)))
 
-ci-signoff-block:
+ci-signoff-block: $(if $(REVISION),eco1-rtl)
 	$(PIN) signoff run signoff/$(DESIGN).toml --only $(CI_BLOCK_CHECKS) -j $(THREADS) --out $(CI_OUT)/$(DESIGN)
 
 ci-mutants-block:
@@ -378,9 +429,16 @@ ci-early: $(basename $(EARLY_DEF)).odb views pair-abstract pair-synth
 	$(PIN) signoff run signoff/$(DESIGN).toml --early $(EARLY_DEF) -j $(THREADS) --out $(CI_OUT)/$(DESIGN).early
 	$(PIN) signoff run signoff/$(PAIR).toml --early $(PAIR_SYNTH) -j $(THREADS) --out $(CI_OUT)/$(PAIR).early
 
-# A step named NAME-at-1200 is step NAME at the 1.2 GHz grade
+# A step named NAME-at-1200 is step NAME at the 1.2 GHz grade, and
+# NAME-at-eco1 and NAME-at-1200-eco1 are those of revision eco1
 %-at-1200:
 	$(MAKE) --no-print-directory GRADE=1200 $*
+
+%-at-eco1:
+	$(MAKE) --no-print-directory REVISION=eco1 $*
+
+%-at-1200-eco1:
+	$(MAKE) --no-print-directory GRADE=1200 REVISION=eco1 $*
 
 # One lane: its steps in order, each timed, stopping at the first failure.
 # A step runs serially, because the pair's abstract reads the block's
@@ -396,9 +454,11 @@ ci_lane = @for step in $(1); do \
 
 # Lanes by fifteenths of the cores. The 1.2 GHz grade adds the block's
 # lock, design and bench (the bench at 0.8333 ns), its flow with the target
-# check, and the early checks of both its levels.
+# check, and the early checks of both its levels. Revision eco1 adds the
+# lock, design and bench of both its blocks, its activity and directed
+# preload checks at both grades, and the RTL proof of its netlist.
 ci-lane-block:
-	$(call ci_lane,ci-mutants-block ci-signoff-block ci-signoff-block-at-1200,0,5)
+	$(call ci_lane,ci-mutants-block ci-signoff-block ci-signoff-block-at-1200 ci-signoff-block-at-eco1 ci-signoff-block-at-1200-eco1,0,5)
 
 ci-lane-pair-bench:
 	$(call ci_lane,ci-signoff-pair,5,8)
@@ -408,7 +468,8 @@ ci-lane-pair-coverage:
 
 ci-lane-flow:
 	$(call ci_lane,ci-flow check-targets check-reset-x check-assertions check-row-reset check-activity equiv ci-early \
-	  ci-flow-at-1200 check-targets-at-1200 ci-early-at-1200,11,15)
+	  ci-flow-at-1200 check-targets-at-1200 ci-early-at-1200 \
+	  check-activity-eco1-at-eco1 check-preload-eco1-at-eco1 check-preload-eco1-at-1200-eco1 equiv-synth-at-eco1,11,15)
 
 CI_LANES := ci-lane-block ci-lane-pair-bench ci-lane-pair-coverage ci-lane-flow
 
@@ -441,12 +502,15 @@ signoff-pair-run:
 
 # The project's checks of one grade. The reset, assertion and row checks
 # simulate the RTL alone, which is the same at both grades, and run at the
-# 1.067 GHz grade only; the release check compares the 1.067 GHz hand-off
-# with release 1.0.1's. The repeat check deletes and rebuilds the views and
-# the GDS, so it never runs beside the sign-off command.
-SIGNOFF_CHECKS := check-activity check-targets check-layout flat-timing flat-timing-bad \
+# 1.067 GHz grade only, and revision eco1 has its own activity and preload
+# checks in their place. The release check compares each grade's hand-off
+# with its release 1.1 manifest, and for eco1 the LEF check takes its place.
+# The repeat check deletes and rebuilds the views and the GDS, so it never
+# runs beside the sign-off command.
+SIGNOFF_CHECKS := $(if $(REVISION),check-activity-eco1 check-preload-eco1,check-activity) check-targets check-layout flat-timing flat-timing-bad \
   check-handoff-sdc-bad check-handoff-timing check-handoff-timing-bad check-handoff-grade check-handoff-grade-bad check-pair-grade \
-  $(if $(GRADE_SUFFIX),check-pair-grade-bad,check-reset-x check-assertions check-row-reset check-handoff-release)
+  $(if $(REVISION),,$(if $(GRADE_SUFFIX),check-pair-grade-bad,check-reset-x check-assertions check-row-reset)) \
+  $(if $(REVISION),check-handoff-lef-$(REVISION),check-handoff-release)
 
 signoff-inputs: final views pair $(HANDOFF_FILES)
 
@@ -456,39 +520,49 @@ signoff-checks: signoff-inputs
 signoff-checks-beside:
 	$(MAKE) -k $(SIGNOFF_CHECKS)
 
-# Both grades. Their layouts and hand-off files are built side by side, each
-# on its share of the cores. The sign-off command then runs at one level at a
-# time on four fifths of the cores, while the project's checks of each grade
-# run on the rest; the hand-off repeat checks of both grades come last.
-# Layouts and the repeat checks take about half the cores each; the sign-off
-# command takes four fifths while the checks run on the rest.
+# Both grades and both revisions. The release layouts and hand-off files of
+# the two grades are built side by side, each on its share of the cores,
+# then those of revision eco1, which start from the release databases. The
+# sign-off command then runs in two lanes side by side, one a grade, each
+# level in turn on two fifths of the cores (the block before its pair, since
+# the pair reads the block's report), while the project's checks of each
+# grade and revision run on the rest. The hand-off repeat checks come last.
 SIGNOFF_CPUS_A := $(call CI_LANE_CPUS,0,8)
 SIGNOFF_CPUS_B := $(call CI_LANE_CPUS,8,15)
 SIGNOFF_THREADS_A := $(call CI_LANE_THREADS,0,8)
 SIGNOFF_THREADS_B := $(call CI_LANE_THREADS,8,15)
-SIGNOFF_CPUS_RUN := $(call CI_LANE_CPUS,0,12)
+SIGNOFF_CPUS_RUN_A := $(call CI_LANE_CPUS,0,6)
+SIGNOFF_CPUS_RUN_B := $(call CI_LANE_CPUS,6,12)
 SIGNOFF_CPUS_CHECKS := $(call CI_LANE_CPUS,12,15)
-SIGNOFF_THREADS_RUN := $(call CI_LANE_THREADS,0,12)
+SIGNOFF_THREADS_RUN := $(call CI_LANE_THREADS,0,6)
 SIGNOFF_THREADS_CHECKS := $(call CI_LANE_THREADS,12,15)
-signoff_part = $(MAKE) --no-print-directory GRADE=$(1) $(2) CPUS=$(3) THREADS=$(4) > build/signoff-$(1)-$(2).log 2>&1; \
-	  status=$$?; cat build/signoff-$(1)-$(2).log; \
-	  echo "make signoff: $(2) at grade $(1) $$( [ $$status -eq 0 ] && echo passed || echo FAILED) at $$(date +%T)"; exit $$status
+signoff_part = $(MAKE) --no-print-directory GRADE=$(1) REVISION=$(5) $(2) CPUS=$(3) THREADS=$(4) > build/signoff-$(1)$(5)-$(2).log 2>&1; \
+	  status=$$?; cat build/signoff-$(1)$(5)-$(2).log; \
+	  echo "make signoff: $(2) at grade $(1)$$( [ -n "$(5)" ] && echo " revision $(5)") $$( [ $$status -eq 0 ] && echo passed || echo FAILED) at $$(date +%T)"; exit $$status
+
+# One lane of sign-off runs at grade $(1), each level of both revisions
+signoff_lane = for part in "signoff-block-run" "signoff-block-run eco1" "signoff-pair-run" "signoff-pair-run eco1"; do \
+	    set -- $$part; ( $(call signoff_part,$(1),$$1,$(2),$(SIGNOFF_THREADS_RUN),$$2) ) || status=1; \
+	  done; exit $$status
 
 signoff:
 	@mkdir -p build
 	@status=0; start=$$(date +%s); echo "make signoff: started at $$(date +%T)"; \
-	  ( $(call signoff_part,1067,signoff-inputs,$(SIGNOFF_CPUS_A),$(SIGNOFF_THREADS_A)) ) & first=$$!; \
-	  ( $(call signoff_part,1200,signoff-inputs,$(SIGNOFF_CPUS_B),$(SIGNOFF_THREADS_B)) ) & second=$$!; \
-	  wait $$first || status=1; wait $$second || status=1; \
-	  ( status=0; for grade in $(GRADES); do \
-	      ( $(call signoff_part,$$grade,signoff-checks-beside,$(SIGNOFF_CPUS_CHECKS),$(SIGNOFF_THREADS_CHECKS)) ) || status=1; \
-	    done; exit $$status ) & checks=$$!; \
-	  for part in signoff-block-run signoff-pair-run; do for grade in $(GRADES); do \
-	    ( $(call signoff_part,$$grade,$$part,$(SIGNOFF_CPUS_RUN),$(SIGNOFF_THREADS_RUN)) ) || status=1; \
-	  done; done; \
-	  wait $$checks || status=1; \
-	  ( $(call signoff_part,1067,check-handoff-repeat,$(SIGNOFF_CPUS_A),$(SIGNOFF_THREADS_A)) ) & first=$$!; \
-	  ( $(call signoff_part,1200,check-handoff-repeat,$(SIGNOFF_CPUS_B),$(SIGNOFF_THREADS_B)) ) & second=$$!; \
-	  wait $$first || status=1; wait $$second || status=1; \
+	  for revision in "" eco1; do \
+	    ( $(call signoff_part,1067,signoff-inputs,$(SIGNOFF_CPUS_A),$(SIGNOFF_THREADS_A),$$revision) ) & first=$$!; \
+	    ( $(call signoff_part,1200,signoff-inputs,$(SIGNOFF_CPUS_B),$(SIGNOFF_THREADS_B),$$revision) ) & second=$$!; \
+	    wait $$first || status=1; wait $$second || status=1; \
+	  done; \
+	  ( status=0; for grade in $(GRADES); do for revision in "" eco1; do \
+	      ( $(call signoff_part,$$grade,signoff-checks-beside,$(SIGNOFF_CPUS_CHECKS),$(SIGNOFF_THREADS_CHECKS),$$revision) ) || status=1; \
+	    done; done; exit $$status ) & checks=$$!; \
+	  ( status=0; $(call signoff_lane,1067,$(SIGNOFF_CPUS_RUN_A)) ) & lane_a=$$!; \
+	  ( status=0; $(call signoff_lane,1200,$(SIGNOFF_CPUS_RUN_B)) ) & lane_b=$$!; \
+	  wait $$lane_a || status=1; wait $$lane_b || status=1; wait $$checks || status=1; \
+	  for revision in "" eco1; do \
+	    ( $(call signoff_part,1067,check-handoff-repeat,$(SIGNOFF_CPUS_A),$(SIGNOFF_THREADS_A),$$revision) ) & first=$$!; \
+	    ( $(call signoff_part,1200,check-handoff-repeat,$(SIGNOFF_CPUS_B),$(SIGNOFF_THREADS_B),$$revision) ) & second=$$!; \
+	    wait $$first || status=1; wait $$second || status=1; \
+	  done; \
 	  echo "make signoff: $$(( $$(date +%s) - start )) s, $$( [ $$status -eq 0 ] && echo 'every part passed' || echo 'FAILED')"; \
 	  exit $$status

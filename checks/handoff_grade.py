@@ -2,25 +2,28 @@
 never the other grade's, and each Liberty file's clk minimum_period fits the
 grade (make check-handoff-grade).
 
-    python3 checks/handoff_grade.py GRADE FOLDER
+    python3 checks/handoff_grade.py GRADE FOLDER [REVISION]
 
 GRADE is 1067 or 1200, as in flow/grades.mk; the cell is pastelle_sa at
-1.067 GHz and pastelle_sa_1200 at 1.2 GHz, and the files are the 15 that
-flow/handoff.mk writes, named after that cell, with manifest.txt. Each file
-must name the grade's cell where its kind names a cell, and nowhere the other
-grade's:
+1.067 GHz and pastelle_sa_1200 at 1.2 GHz in every revision, and the files
+are the 15 that flow/handoff.mk writes, named after that cell, with
+manifest.txt. REVISION is empty for the release or eco1. Each file must name
+the grade's cell where its kind names a cell, and nowhere the other grade's
+cell or the revision's level (pastelle_sa_eco1, pastelle_sa_1200_eco1):
   .gds   the one top cell (STRNAME records less those that SREF/AREF place)
   .lef   the one MACRO, its FOREIGN and END lines
   .v     the one module
   .lib   the one cell group; the library is the file's rootname
   .spef  *DESIGN
   .sdc   current_design
-  manifest.txt  its design line and the 15 names
+  manifest.txt  its design line, a revision line for eco1 only, and the 15
+                names
 The clk minimum_period (rise and fall constraint of the timing group of pin
 clk with timing_type minimum_period) in ps, with the periods of both grades
 from designs/<cell>.json:
-  1200  exactly the 1.2 GHz period (833.3) in every Liberty file, which the
-        hand-off sets (scripts/handoff_rename.py)
+  eco1  exactly the grade's period (937.5 or 833.3) in every Liberty file,
+        which the hand-off sets (scripts/handoff_rename.py)
+  1200  exactly the 1.2 GHz period (833.3) in every Liberty file, as for eco1
   1067  at SS above the 1.2 GHz period and at most the 1.067 GHz period
         (937.5); release 1.0.1 keeps the timer's 906.9 ps. TT and FF are
         faster corners with smaller figures (649.6 and 526.0 ps in 1.0.1), so
@@ -42,6 +45,7 @@ REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 # Grade to cell and design name, as flow/grades.mk gives DESIGN
 GRADE_CELLS = {"1067": "pastelle_sa", "1200": "pastelle_sa_1200"}
 CORNERS = ("ss", "tt", "ff")
+REVISIONS = ("", "eco1")
 
 
 class CheckError(Exception):
@@ -232,11 +236,14 @@ def gds_cells(path):
 
 
 class HandoffCheck:
-    def __init__(self, grade, folder):
+    def __init__(self, grade, folder, revision):
         self.grade = grade
         self.folder = folder
+        self.revision = revision
         self.cell = GRADE_CELLS[grade]
         self.other = GRADE_CELLS["1200" if grade == "1067" else "1067"]
+        # Level names of the revision, which stay inside the build folders
+        self.levels = [f"{cell}_{revision}" for cell in GRADE_CELLS.values()] if revision else []
         self.faults = 0
 
     def fault(self, name, message):
@@ -247,6 +254,10 @@ class HandoffCheck:
         count = len(token(self.other).findall(data))
         if count:
             self.fault(name, f"names {self.other}, the other grade's cell ({count} occurrence{'s' if count != 1 else ''})")
+        for level in self.levels:
+            count = len(token(level).findall(data))
+            if count:
+                self.fault(name, f"names {level}, a level of revision {self.revision} ({count} occurrence{'s' if count != 1 else ''})")
 
     def one_name(self, name, what, found):
         """found: the names that the file gives where its kind names the cell."""
@@ -306,7 +317,10 @@ class HandoffCheck:
         corner = liberty_corner(path)
         fast, slow = periods["1200"], periods["1067"]
         figures = f"clk minimum_period {'/'.join(str(value) for value in values)} ps (rise/fall, line {line})"
-        if self.grade == "1200":
+        if self.revision:
+            period = periods[self.grade]
+            fits, expected = all(value == period for value in values), f"the grade's period {period} ps in revision {self.revision}"
+        elif self.grade == "1200":
             fits, expected = all(value == fast for value in values), f"the grade's period {fast} ps"
         elif corner == "ss":
             fits, expected = all(fast < value <= slow for value in values), f"above {fast} and at most {slow} ps at ss"
@@ -323,6 +337,10 @@ class HandoffCheck:
             lines = handle.read().split("\n")
         designs = [line.split()[1] for line in lines if re.match(r"design \S+$", line)]
         good = self.one_name("manifest.txt", "design line", designs)
+        revisions = [line.split()[1] for line in lines if re.match(r"revision \S+$", line)]
+        if revisions != ([self.revision] if self.revision else []):
+            self.fault("manifest.txt", f"revision lines {' '.join(revisions) or 'none'}, expected {self.revision or 'none'}")
+            good = False
         if "file bytes sha256" not in lines:
             raise CheckError(f"{path}: no file list")
         listed = [line.split()[0] for line in lines[lines.index("file bytes sha256") + 1:] if line.strip()]
@@ -331,7 +349,7 @@ class HandoffCheck:
             good = False
         self.names_other("manifest.txt", "\n".join(lines).encode())
         if good:
-            print(f"manifest.txt: design {self.cell}, {len(listed)} files")
+            print(f"manifest.txt: design {self.cell}{f', revision {self.revision}' if self.revision else ''}, {len(listed)} files")
 
     def run(self):
         periods = {grade: grade_period(grade) for grade in GRADE_CELLS}
@@ -362,12 +380,13 @@ class HandoffCheck:
 
 
 def main():
-    if len(sys.argv) != 3 or sys.argv[1] not in GRADE_CELLS:
-        print(f"usage: handoff_grade.py {'|'.join(GRADE_CELLS)} FOLDER")
+    if len(sys.argv) not in (3, 4) or sys.argv[1] not in GRADE_CELLS or (sys.argv[3:] or [""])[0] not in REVISIONS:
+        print(f"usage: handoff_grade.py {'|'.join(GRADE_CELLS)} FOLDER [{'|'.join(name for name in REVISIONS if name)}]")
         print("HANDOFF GRADE FAIL: no grade and folder")
         return 1
     grade, folder = sys.argv[1], sys.argv[2]
-    check = HandoffCheck(grade, folder)
+    revision = sys.argv[3] if len(sys.argv) == 4 else ""
+    check = HandoffCheck(grade, folder, revision)
     try:
         check.run()
     except CheckError as error:
@@ -375,8 +394,8 @@ def main():
     if check.faults:
         print(f"HANDOFF GRADE FAIL: {folder} at grade {grade}, {check.faults} fault{'s' if check.faults != 1 else ''}")
         return 1
-    print(f"HANDOFF GRADE PASS: {folder} names {check.cell} in all 16 files and never {check.other}, "
-          f"and its clk minimum_period fits grade {grade}")
+    print(f"HANDOFF GRADE PASS: {folder} names {check.cell} in all 16 files and never {' or '.join([check.other] + check.levels)}, "
+          f"and its clk minimum_period fits grade {grade}{f' in revision {revision}' if revision else ''}")
     return 0
 
 

@@ -281,17 +281,16 @@ if {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths
   fault "clk chains are unbalanced: $core_lengths"
 }
 
-# Routing: no signal wire above the top signal layer
+# Routing: no signal wire above the top signal layer, read from the routes
+# of the DEF's NETS section (supplies stand in SPECIALNETS)
 set too_high 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    set layer [$shape getTechLayer]
-    if {$layer ne "NULL" && [$layer getName] in {M8 M9}} { incr too_high }
-  }
+set file [open $::env(CHECK_DEF)]
+set in_nets 0
+while {[gets $file line] >= 0} {
+  if {[regexp {^NETS } $line]} { set in_nets 1 } elseif {[regexp {^END NETS} $line]} { set in_nets 0 }
+  if {$in_nets} { incr too_high [regexp -all {(ROUTED|NEW) M[89] } $line] }
 }
+close $file
 if {$too_high} { fault "$too_high signal wire shapes on M8 or M9" }
 
 if {$faults} {

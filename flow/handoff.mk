@@ -1,14 +1,17 @@
-# Hand-off views of the block in one folder, with a manifest. The 1.067 GHz
-# grade's files are the block's views as they are, in build/handoff. The
-# 1.2 GHz grade's go to build/handoff_1200 and name the cell pastelle_sa_1200
-# (DESIGN) where the block's views name pastelle_sa (TOP): each file is
-# copied by scripts/handoff_rename.py, which renames the cell and sets clk's
-# minimum_period in the Liberty files to the grade's period (CLK_PERIOD_PS),
-# and fails unless it finds each name token exactly where it expects it.
+# Hand-off views of the block in one folder, with a manifest. The files are
+# named after HANDOFF_CELL, the grade's cell, in both revisions. The release
+# of the 1.067 GHz grade hands off the block's views as they are, in
+# build/handoff. Every other hand-off (build/handoff_1200, build/handoff_eco1,
+# build/handoff_1200_eco1) copies each file through scripts/handoff_rename.py,
+# which names the cell HANDOFF_CELL where the block's views name TOP, sets
+# clk's minimum_period in the Liberty files to the grade's period
+# (CLK_PERIOD_PS), and fails unless it finds each name token exactly where it
+# expects it. At eco1 of the 1.067 GHz grade the cell keeps its name and only
+# the Liberty files change.
 
-HANDOFF := build/handoff$(GRADE_SUFFIX)
-HANDOFF_NAMES := $(DESIGN).gds $(DESIGN).v $(DESIGN).lef \
-  $(foreach corner,ss tt ff,$(DESIGN)_$(corner).lib $(DESIGN)_$(corner).spef) \
+HANDOFF := build/handoff$(GRADE_SUFFIX)$(REVISION_SUFFIX)
+HANDOFF_NAMES := $(HANDOFF_CELL).gds $(HANDOFF_CELL).v $(HANDOFF_CELL).lef \
+  $(foreach corner,ss tt ff,$(HANDOFF_CELL)_$(corner).lib $(HANDOFF_CELL)_$(corner).spef) \
   $(foreach mode,func shift,$(foreach corner,ss tt ff,sdc/$(mode)_$(corner).sdc))
 HANDOFF_FILES := $(addprefix $(HANDOFF)/,$(HANDOFF_NAMES))
 
@@ -16,7 +19,8 @@ HANDOFF_FILES := $(addprefix $(HANDOFF)/,$(HANDOFF_NAMES))
 
 handoff: $(HANDOFF)/manifest.txt
 
-ifeq ($(GRADE),1067)
+# The release's 1.067 GHz files must keep release 1.0.1's bytes
+ifeq ($(GRADE)$(REVISION),1067)
 HANDOFF_RENAME_SCRIPT :=
 
 define collect
@@ -26,7 +30,7 @@ define collect
 endef
 else
 HANDOFF_RENAME_SCRIPT := scripts/handoff_rename.py
-HANDOFF_RENAME = klayout -zz -r $(HANDOFF_RENAME_SCRIPT) -rd old=$(TOP) -rd new=$(DESIGN) -rd period=$(CLK_PERIOD_PS)
+HANDOFF_RENAME = klayout -zz -r $(HANDOFF_RENAME_SCRIPT) -rd old=$(TOP) -rd new=$(HANDOFF_CELL) -rd period=$(CLK_PERIOD_PS)
 
 define collect
 	@test -s $(1) || { echo "handoff: $(1) is missing"; exit 1; }
@@ -36,31 +40,31 @@ endef
 endif
 
 # Layout, netlist and abstract
-$(HANDOFF)/$(DESIGN).gds: $(BUILD)/final.gds $(HANDOFF_RENAME_SCRIPT)
+$(HANDOFF)/$(HANDOFF_CELL).gds: $(BUILD)/final.gds $(HANDOFF_RENAME_SCRIPT)
 	$(call collect,$<)
 
-$(HANDOFF)/$(DESIGN).v: $(BUILD)/8_final.odb $(HANDOFF_RENAME_SCRIPT)
+$(HANDOFF)/$(HANDOFF_CELL).v: $(BUILD)/8_final.odb $(HANDOFF_RENAME_SCRIPT)
 	$(call collect,$(BUILD)/final.v)
 
 # The abstract's stamp reads 8_final.odb without depending on it, so the LEF
 # is listed after the GDS and netlist, and a serial make has finished the
 # block before the stamp is taken.
-$(HANDOFF)/$(DESIGN).lef: $(PAIR_BLOCK_LEF) $(HANDOFF_RENAME_SCRIPT)
+$(HANDOFF)/$(HANDOFF_CELL).lef: $(PAIR_BLOCK_LEF) $(HANDOFF_RENAME_SCRIPT)
 	$(call collect,$<)
 
 # Timing views, each with the parasitics it was written from
-$(HANDOFF)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.lib $(HANDOFF_RENAME_SCRIPT)
+$(HANDOFF)/$(HANDOFF_CELL)_%.lib: $(VIEWS)/$(DESIGN)_%.lib $(HANDOFF_RENAME_SCRIPT)
 	$(call collect,$<)
 
-$(HANDOFF)/$(DESIGN)_%.spef: $(VIEWS)/$(DESIGN)_%.lib $(HANDOFF_RENAME_SCRIPT)
+$(HANDOFF)/$(HANDOFF_CELL)_%.spef: $(VIEWS)/$(DESIGN)_%.lib $(HANDOFF_RENAME_SCRIPT)
 	$(call collect,$(VIEWS)/$(DESIGN)_$*.spef)
 
 # Constraints by mode and corner, written by the timer from the routed
 # netlist with that corner's parasitics, so that each port delay names its
 # reference register, and checked to need no other file. The open timer
 # writes them because the layout tool's timer picks other reference
-# registers than sign-off's (tools/README.rst). At 1.2 GHz the finished SDC
-# is kept in the block's folder and renamed into the hand-off.
+# registers than sign-off's (tools/README.rst). Where the hand-off renames,
+# the finished SDC is kept in the block's folder and renamed into it.
 HANDOFF_SDC_NAMES := $(foreach mode,func shift,$(foreach corner,ss tt ff,$(mode)_$(corner)))
 handoff_mode = $(word 1,$(subst _, ,$(1)))
 handoff_corner = $(word 2,$(subst _, ,$(1)))
@@ -77,7 +81,7 @@ $(HANDOFF)/sdc/%.sdc: $(BUILD)/stamps/handoff_sdc_% $(VIEWS)/$(DESIGN)_ss.lib $(
 	  STAGE_CORNERS=$(call view_corner,$(call handoff_corner,$*)) STAGE_SPEF=$(VIEWS)/$(DESIGN)_$(call handoff_corner,$*).spef \
 	  $(STA_RUN) flow/handoff_sdc.tcl > $(LOGS)/10_handoff_sdc_$*.log 2>&1 || { tail -20 $(LOGS)/10_handoff_sdc_$*.log; exit 1; }
 	$(call unmatched,$(LOGS)/10_handoff_sdc_$*.log,$(PNR_UNMATCHED))
-ifeq ($(GRADE),1067)
+ifeq ($(HANDOFF_RENAME_SCRIPT),)
 	tclsh scripts/finish_sdc.tcl $(BUILD)/sdc/$*.sdc constraints/$(call handoff_mode,$*).sdc $(call handoff_corner,$*) > $@
 else
 	tclsh scripts/finish_sdc.tcl $(BUILD)/sdc/$*.sdc constraints/$(call handoff_mode,$*).sdc $(call handoff_corner,$*) > $(BUILD)/sdc/$*.finished.sdc
@@ -108,7 +112,7 @@ $(BUILD)/stamps/handoff: $(HANDOFF_FILES) force
 $(HANDOFF)/manifest.txt: $(BUILD)/stamps/handoff
 	@test -n "$(RUN)" || { echo "handoff: no manifest without the run that made it (make handoff RUN=016)"; exit 1; }
 	@test -n "$(HANDOFF_COMMIT)" || { echo "handoff: no git commit found"; exit 1; }
-	@{ echo "design $(DESIGN)"; echo "run $(RUN)"; echo "commit $(HANDOFF_COMMIT) $(HANDOFF_TREE)"; echo; \
+	@{ echo "design $(HANDOFF_CELL)"; $(if $(REVISION),echo "revision $(REVISION)";) echo "run $(RUN)"; echo "commit $(HANDOFF_COMMIT) $(HANDOFF_TREE)"; echo; \
 	  echo "file bytes sha256"; \
 	  for name in $(HANDOFF_NAMES); do \
 	    echo "$$name $$(stat -c %s $(HANDOFF)/$$name) $$(sha256sum < $(HANDOFF)/$$name | cut -d' ' -f1)"; \

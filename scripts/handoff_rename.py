@@ -1,11 +1,15 @@
-# One file of the 1.2 GHz hand-off: a copy of the block's view with the cell
-# renamed from the RTL's name to the grade's, and in a Liberty file the clk
-# minimum_period set to the grade's period. make handoff GRADE=1200 runs it on
-# each of the 15 files (flow/handoff.mk); its outputs are build files and are
-# not committed.
+# One file of a hand-off that is not the block's view as it is: a copy with
+# the cell renamed from the RTL's name to the grade's, and in a Liberty file
+# the clk minimum_period set to the grade's period. make handoff runs it on
+# each of the 15 files at 1.2 GHz and for revision eco1 (flow/handoff.mk); its
+# outputs are build files and are not committed.
 #
 #   klayout -zz -r scripts/handoff_rename.py -rd src=FILE -rd out=FILE \
 #     -rd old=pastelle_sa -rd new=pastelle_sa_1200 [-rd period=833.3]
+#
+# With new equal to old (eco1 at 1.067 GHz) the cell keeps its name. Every
+# token below must still be found, and only the minimum_period and the
+# Liberty library name can change.
 #
 # The kind of file comes from its extension. Only these tokens change, and each
 # must be found exactly as often as listed, or the script exits with 1 and
@@ -18,9 +22,10 @@
 #          (rise_constraint and fall_constraint, one group), set to period
 #   .spef  *DESIGN "pastelle_sa" (one)
 #   .sdc   current_design pastelle_sa (one)
-# The Liberty library name is the file's rootname already and stays. A file
-# that still names the old cell after the replacements, or named the new cell
-# before them, fails as well.
+# The Liberty library name is the source's rootname (library
+# (pastelle_sa_eco1_ss) in the eco1 views) and becomes the output's, which at
+# the release is the same name. A file that names the old cell anywhere else,
+# or named the new cell before the replacements, fails as well.
 #
 # The GDS is renamed record by record rather than read and written again by
 # KLayout, whose writer puts the cells in another order than the merged GDS
@@ -65,8 +70,7 @@ period = setting("period", required=False)
 for name, value in (("old", old), ("new", new)):
     if not re.fullmatch(r"[A-Za-z_][A-Za-z0-9_]*", value):
         fail(f"{name}={value} is no plain cell name")
-if old == new:
-    fail(f"old and new name are both {old}")
+renaming = old != new
 if not os.path.isfile(src) or os.path.getsize(src) == 0:
     fail(f"{src} is missing or empty")
 kind = os.path.splitext(src)[1]
@@ -128,7 +132,7 @@ def rename_gds():
             fail(f"{src}: time stamp in the record at byte {offset}; the block's GDS is written without them")
         if record in (RECORD_STRNAME, RECORD_SNAME):
             name = data[offset + 4:offset + length].rstrip(b"\0").decode("ascii", "replace")
-            if name == new:
+            if renaming and name == new:
                 fail(f"{src} already has a cell {new}")
             if name == old:
                 if record == RECORD_SNAME:
@@ -137,7 +141,7 @@ def rename_gds():
     if len(renamed) != 1:
         fail(f"{src}: {len(renamed)} cells named {old}, expected 1")
     offset, length = renamed[0]
-    result = data[:offset] + gds_string(new) + data[offset + length:]
+    result = data[:offset] + gds_string(new) + data[offset + length:] if renaming else data
     write(result)
 
     # KLayout's reading of both: the same cells, the top cell renamed
@@ -148,7 +152,8 @@ def rename_gds():
     if result_names != expected or tops != [new]:
         os.remove(out)
         fail(f"{out}: KLayout reads top cells {tops} and {len(result_names)} cells, expected top cell {new} and {len(expected)} cells")
-    print(f"{src} -> {out}: top cell {old} renamed {new}, {len(result_names)} cells as KLayout reads it, {len(result) - len(data):+d} bytes")
+    action = f"renamed {new}" if renaming else "kept"
+    print(f"{src} -> {out}: top cell {old} {action}, {len(result_names)} cells as KLayout reads it, {len(result) - len(data):+d} bytes")
 
 
 # Text files: (what is replaced, pattern with the name as group 2, count)
@@ -175,20 +180,34 @@ MINIMUM_PERIOD = re.compile(
 
 def rename_text():
     data = open(src, "rb").read()
-    if token(new).search(data):
+    if renaming and token(new).search(data):
         fail(f"{src} already names {new}")
     notes = []
+    replaced = 0
     for what, pattern, count in TEXT_RULES[kind]:
         expression = re.compile(pattern.replace(b"NAME", re.escape(old.encode())), re.MULTILINE)
         data, found = expression.subn(lambda match: match.group(1) + new.encode() + match.group(3), data)
         if found != count:
             fail(f"{src}: {found} {what}s naming {old}, expected {count}")
         notes.append(f"{what} {found}")
-    left = len(token(old).findall(data))
+        replaced += found
+    left = len(token(old).findall(data)) - (0 if renaming else replaced)
     if left:
         fail(f"{src}: names {old} {left} more time{'s' if left != 1 else ''} besides the tokens replaced ({', '.join(notes)})")
 
     if kind == ".lib":
+        source_library = os.path.splitext(os.path.basename(src))[0]
+        library = os.path.splitext(os.path.basename(out))[0]
+        if len(token(source_library).findall(data)) != 1:
+            fail(f"{src}: names its library {source_library} {len(token(source_library).findall(data))} times, expected 1")
+        if library != source_library and token(library).search(data):
+            fail(f"{src} already names {library}")
+        expression = re.compile(rb"^(library\s*\(\s*)" + re.escape(source_library.encode()) + rb"(\s*\)\s*\{)", re.MULTILINE)
+        data, found = expression.subn(lambda match: match.group(1) + library.encode() + match.group(2), data)
+        if found != 1:
+            fail(f"{src}: {found} library groups named {source_library}, expected 1")
+        notes.append(f"library {source_library}" + (f" -> {library}" if library != source_library else ""))
+
         if period is None:
             fail(f"{src}: no -rd period=... for the clk minimum_period")
         try:
@@ -204,7 +223,7 @@ def rename_text():
         notes.append(f"clk minimum_period {before} -> {period} ps (rise and fall)")
 
     write(data)
-    print(f"{src} -> {out}: {old} renamed {new}: {', '.join(notes)}")
+    print(f"{src} -> {out}: {old} {f'renamed {new}' if renaming else 'kept'}: {', '.join(notes)}")
 
 
 if kind == ".gds":

@@ -53,6 +53,20 @@ $(eval $(call layout_stage,2_repair,$(BUILD)/1_patch.odb,eco/repair.tcl,slow fas
 $(eval $(call layout_stage,3_repair_shift,$(BUILD)/2_repair.odb,eco/repair.tcl,slow fast,constraints/shift.sdc))
 $(eval $(call layout_stage,8_final,$(BUILD)/3_repair_shift.odb,flow/final.tcl scripts/clock_report.tcl,slow fast))
 
+# Timing through the patch, both modes at SS and FF
+final: $(BUILD)/eco1_cone_timing.txt
+
+$(BUILD)/eco1_cone_timing.txt: $(BUILD)/8_final.odb $(BUILD)/3_repair_shift_eco_cells.txt eco/cone_report.tcl
+	@for mode in func shift; do \
+	  ECO_CELLS=$(BUILD)/3_repair_shift_eco_cells.txt STAGE_INPUT=$(BUILD)/8_final.odb STAGE_OUTPUT=$(BUILD)/eco1_cone_$$mode \
+	    STAGE_SDC=constraints/$$mode.sdc STAGE_CORNERS="slow fast" \
+	    $(PNR_RUN) eco/cone_report.tcl > $(LOGS)/eco1_cone_$$mode.log 2>&1 || { tail -20 $(LOGS)/eco1_cone_$$mode.log; exit 1; }; \
+	  grep '^CONE' $(LOGS)/eco1_cone_$$mode.log; \
+	done > $@.new
+	@test $$(grep -c '^CONE' $@.new) -eq 4 || { cat $@.new; echo "cone timing report: expected four lines"; exit 1; }
+	@mv $@.new $@
+	@cat $@
+
 # The picture marks the cells of the patch and its repair
 PICTURE_MARK := $(BUILD)/3_repair_shift_eco_cells.txt
 $(PICTURE_MARK): $(BUILD)/3_repair_shift.odb

@@ -34,6 +34,10 @@ endif
 RELEASE_DESIGN := pastelle_sa$(GRADE_SUFFIX)
 HANDOFF_CELL := $(RELEASE_DESIGN)
 DESIGN := pastelle_sa$(GRADE_SUFFIX)$(REVISION_SUFFIX)
+ifneq ($(REVISION),)
+TARGET_DEF := build/$(DESIGN)/3_repair_shift.def
+FLOORPLAN_BUILD := build/$(RELEASE_DESIGN)
+endif
 PAIR := pastelle_pair$(GRADE_SUFFIX)$(REVISION_SUFFIX)
 DESIGN_FILE := designs/$(DESIGN).json
 SETTINGS := flow/settings$(GRADE_SUFFIX).tcl

@@ -371,7 +371,7 @@ endif
 # the block power of the configuration and the pair's settings
 check-pair-grade:
 	@mkdir -p $(CHECK_OUT)
-	python3 checks/pair_grade.py $(GRADE) signoff/$(PAIR).toml $(PAIR_BLOCK_LIBS) > $(CHECK_OUT)/pair_grade.log 2>&1 || \
+	CHECK_REVISION=$(REVISION) python3 checks/pair_grade.py $(GRADE) signoff/$(PAIR).toml $(PAIR_BLOCK_LIBS) > $(CHECK_OUT)/pair_grade.log 2>&1 || \
 	  { cat $(CHECK_OUT)/pair_grade.log; exit 1; }
 	@cat $(CHECK_OUT)/pair_grade.log
 

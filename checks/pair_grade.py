@@ -4,7 +4,9 @@ configuration or the pair's flow takes a block of the other grade
 
     python3 checks/pair_grade.py GRADE CONFIG VIEW_LIB...
 
-GRADE is the pair's grade, 1067 or 1200 as in flow/grades.mk; CONFIG its
+GRADE is the pair's grade, 1067 or 1200 as in flow/grades.mk, and the
+environment's CHECK_REVISION its revision (empty, or eco1, whose folders end
+in _eco1); CONFIG its
 sign-off configuration (signoff/pastelle_pair.toml, signoff/pastelle_pair_1200.toml);
 VIEW_LIB the block's Liberty files that the pair's flow reads
 (build/<block>/views/<block>_{ss,tt,ff}.lib, PAIR_BLOCK_LIBS in flow/pair/pair.mk).
@@ -49,6 +51,7 @@ MACRO = "pastelle_sa"
 GRADE_PAIRS = {"1067": "pastelle_pair", "1200": "pastelle_pair_1200"}
 GRADE_SETTINGS = {"1067": "flow/pair/settings.tcl", "1200": "flow/pair/settings_1200.tcl"}
 CONFIG_CORNERS = {"slow": "ss", "typical": "tt", "fast": "ff"}
+REVISION = os.environ.get("CHECK_REVISION", "")
 
 
 class PairCheck:
@@ -56,7 +59,9 @@ class PairCheck:
         self.grade = grade
         self.config = config
         self.view_libs = view_libs
-        self.roots = [f"build/{GRADE_PAIRS[grade]}/", f"build/{GRADE_CELLS[grade]}/"]
+        # A revision (CHECK_REVISION, eco1) has build folders of its own
+        suffix = f"_{REVISION}" if REVISION else ""
+        self.roots = [f"build/{GRADE_PAIRS[grade]}{suffix}/", f"build/{GRADE_CELLS[grade]}{suffix}/"]
         other = "1200" if grade == "1067" else "1067"
         self.other_names = [GRADE_PAIRS[other], GRADE_CELLS[other]]
         self.faults = 0

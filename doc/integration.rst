@@ -38,6 +38,10 @@ has its own hand-off and its own cell name. A row should hold blocks of one
 grade: each pair checks two blocks of its own grade, and no pair of mixed
 grades is checked.
 
+Each grade also comes in revision eco1 (release 1.2), whose hand-off is in
+``build/handoff_eco1/`` or ``build/handoff_1200_eco1/`` under the same cell
+name, with the release's LEF (section "Revision eco1").
+
 Outline and abutment
 --------------------
 
@@ -384,6 +388,58 @@ files had the same sha256 in both builds. The netlist is written by the
 flow's last stage, which this check does not rerun; a whole rebuild of the
 flow from a clean checkout gave the same netlist in runs 018 and 027.
 No file of the hand-off is known to differ between builds.
+
+Revision eco1 (release 1.2)
+---------------------------
+
+Revision eco1 fixes the parameter preload of the MLP. Release 1.1 restarts
+it on every weight write, so each weight load reads weight RAM 0 up to 74
+times for nothing, 216 times in the pair bench's workload where 24 are
+needed. In eco1 only a load of the held scale's parameter rows restarts it,
+and a write to that RAM holds it for one cycle (*Pastelle-SA
+specification*, section "Memory and accumulator activity"). Nothing that
+the ports show changes: the same beats give the same results and status in
+the same cycles.
+
+The change was made as a functional ECO on each grade's routed release
+database, so for the chip the block keeps its outline, pins, abstract and
+timing budgets. The LEF of each eco1 hand-off is byte-equal to release
+1.1's (``make REVISION=eco1 check-handoff-lef-eco1``), and the cell names
+stay ``pastelle_sa`` and ``pastelle_sa_1200``. The GDS, netlist, Liberty
+views, SPEF and SDC change. ``make REVISION=eco1 handoff RUN=NNN`` and
+``make GRADE=1200 REVISION=eco1 handoff RUN=NNN`` write them into
+``build/handoff_eco1/`` and ``build/handoff_1200_eco1/``, beside the release
+hand-offs, and the manifest has a ``revision eco1`` line. Each eco1 Liberty
+view gives ``clk`` the grade's period as its ``minimum_period`` at SS, TT
+and FF, 937.5 or 833.3 ps, since the eco1 files need not repeat release
+1.0.1's bytes.
+
+The ECO copied the changed cones into the placed and routed block, removed
+the cells that then drove nothing, hung two new flops on ungated clock
+leaves in two scan chains, and routed only the changed nets. No start cell
+was moved or resized, and no clock-tree cell was added, moved or resized.
+Most of the patch is not the fix: 49 of its 62 points are registers whose
+RTL reads past the end of an array, where each synthesis fills the unknown
+value anew (record 030).
+
+===========================  ================  ================  ================  ================
+figure                       1.067 GHz, 1.1    1.067 GHz, eco1   1.2 GHz, 1.1      1.2 GHz, eco1
+===========================  ================  ================  ================  ================
+setup at SS                  +43.0 ps          +42.9 ps          +35.5 ps          +35.5 ps
+hold at FF                   +8.3 ps           +8.3 ps           +7.3 ps           +7.4 ps
+placed cells                 47,434            47,412            48,160            48,164
+power in the workload        53.1 mW           53.1 mW           57.9 mW           57.9 mW
+static drop in the block     0.86%             0.86%             0.94%             0.94%
+cells added by the ECO       -                 913               -                 935
+cells removed by the ECO     -                 935               -                 931
+nets routed anew             -                 3,722             -                 3,727
+===========================  ================  ================  ================  ================
+
+The release figures are those of run 029, the eco1 figures those of the
+eco1 sign-off runs of record 030, which record 031 repeats from a clean
+checkout. The pairs of eco1 are built on the eco1 blocks, and their flat
+timing across the shared edge passes at each grade's period with 30 ps of
+skew either way.
 
 Hand-off constraints
 --------------------

@@ -136,13 +136,13 @@ shift hold at FF              +8.3          +9.4          +7.6          +7.6
 The worst paths are the release's own at both grades. Through the patch
 cells alone (``eco1_cone_timing.txt``):
 
-============================  ============  ============
-worst slack through the patch 1.067 GHz     1.2 GHz
-============================  ============  ============
-func setup at SS              +45.5         +53.0
-func hold at FF               +20.4         +17.6
-shift hold at FF              +20.4         +17.6
-============================  ============  ============
+===============================  ============  ============
+worst slack through the patch    1.067 GHz     1.2 GHz
+===============================  ============  ============
+func setup at SS (ps)            +45.5         +53.0
+func hold at FF (ps)             +20.4         +17.6
+shift hold at FF (ps)            +20.4         +17.6
+===============================  ============  ============
 
 Sign-off of the eco1 blocks
 ---------------------------

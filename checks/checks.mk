@@ -520,7 +520,8 @@ signoff-checks: signoff-inputs
 signoff-checks-beside:
 	$(MAKE) -k $(SIGNOFF_CHECKS)
 
-# Both grades and both revisions. The release layouts and hand-off files of
+# Both grades and both revisions. The patched RTL copy of eco1 is made once,
+# since both grades read it. The release layouts and hand-off files of
 # the two grades are built side by side, each on its share of the cores,
 # then those of revision eco1, which start from the release databases. The
 # sign-off command then runs in two lanes side by side, one a grade, each
@@ -548,6 +549,7 @@ signoff_lane = for part in "signoff-block-run" "signoff-block-run eco1" "signoff
 signoff:
 	@mkdir -p build
 	@status=0; start=$$(date +%s); echo "make signoff: started at $$(date +%T)"; \
+	  $(MAKE) --no-print-directory eco1-rtl > build/signoff-eco1-rtl.log 2>&1 || { cat build/signoff-eco1-rtl.log; status=1; }; \
 	  for revision in "" eco1; do \
 	    ( $(call signoff_part,1067,signoff-inputs,$(SIGNOFF_CPUS_A),$(SIGNOFF_THREADS_A),$$revision) ) & first=$$!; \
 	    ( $(call signoff_part,1200,signoff-inputs,$(SIGNOFF_CPUS_B),$(SIGNOFF_THREADS_B),$$revision) ) & second=$$!; \

@@ -19,6 +19,11 @@ $(ECO_RTL)/patched: $(wildcard rtl/*.sv) $(ECO_RTL_PATCHES)
 
 $(filter $(ECO_RTL)/%,$(SOURCES) $(PAIR_RTL_FILES)): $(ECO_RTL)/patched
 
+# Synthesis of the block and the pair stamps the copy, so it must stand first
+ifeq ($(REVISION),eco1)
+$(BUILD)/stamps/synth $(PAIR_BUILD)/stamps/synth: $(ECO_RTL)/patched
+endif
+
 # ECO stages, on the routed and filled database of the grade's release
 ifeq ($(REVISION),eco1)
 RELEASE_BUILD := build/$(RELEASE_DESIGN)

@@ -123,8 +123,8 @@ check-targets: check-targets-floorplan $(basename $(TARGET_DEF)).odb
 	@grep -q 'is not a multiple of 1.728 um' $(CHECK_OUT)/targets_grid.log
 	@grep -q 'not exactly 1:2' $(CHECK_OUT)/targets_ratio.log
 	@echo "target check: pass, and fails on a moved east pin, a die off the 1.728 um grid and a die not 1:2"
-	@if grep -q 'NEW M7 ' $(TARGET_DEF); then \
-	  sed 's/NEW M7 /NEW M8 /' $(TARGET_DEF) > $(CHECK_OUT)/wires_m8.def; \
+	@if sed -n '/^NETS /,/^END NETS/p' $(TARGET_DEF) | grep -q 'NEW M7 '; then \
+	  sed '/^NETS /,/^END NETS/s/NEW M7 /NEW M8 /' $(TARGET_DEF) > $(CHECK_OUT)/wires_m8.def; \
 	  if CHECK_DEF=$(CHECK_OUT)/wires_m8.def $(PNR_RUN) checks/targets.tcl > $(CHECK_OUT)/targets_m8.log 2>&1; then \
 	    echo "target check passed signal wires on M8"; exit 1; fi; \
 	  grep -q 'signal wire shapes on M8 or M9' $(CHECK_OUT)/targets_m8.log || { echo "target check: no M8 fault"; exit 1; }; \

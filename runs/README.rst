@@ -30,6 +30,8 @@ run    record      stage       setup WNS   TNS       hold WNS  overflow  markers
 029    `029`_      sign-off    +35.5 ps    0         +7.3 ps   0         0        18,211 um² (60%)
 030    `030`_      sign-off    +42.9 ps    0         +8.3 ps   0         0        18,107 um² (60%)
 030    `030`_      sign-off    +35.5 ps    0         +7.4 ps   0         0        18,215 um² (61%)
+031    `031`_      sign-off    +42.9 ps    0         +8.3 ps   0         0        18,107 um² (60%)
+031    `031`_      sign-off    +35.5 ps    0         +7.4 ps   0         0        18,215 um² (61%)
 =====  ==========  ==========  ==========  ========  ========  ========  =======  ================
 
 Run 001 gives synthesis's own timing with ideal clocks. Run 003 stitched the
@@ -63,7 +65,11 @@ both grades again with the layouts of runs 027 (first row, 937.5 ps) and 028
 Run 030 is revision eco1, the functional ECO of the parameter preload on the
 routed release database of each grade (first row 937.5 ps, second row
 833.3 ps): the patch of 62 compare points, the failed placements before the
-placer spread the new cells, and the first sign-off of both eco1 blocks.
+placer spread the new cells, and the first sign-off of both eco1 blocks. Run
+031 is release 1.2: ``make signoff`` from a clean checkout of commit
+``43965a3``, with the eco1 layouts of run 030 built again (rows for the eco1
+blocks; the release blocks repeat run 029), and the released pairs' sign-off
+stopped.
 
 The pair's runs build ``pastelle_pair`` on the block's latest run. Edge slack
 is the worst over every path from ``u_west`` into ``u_east`` in the flat run,
@@ -109,5 +115,6 @@ run    record      block run   edge setup  edge hold FF  drop VSS      markers
 .. _028: 028-grade-1200.rst
 .. _029: 029-release-1.1.rst
 .. _030: 030-eco1.rst
+.. _031: 031-release-1.2.rst
 .. _010: 010-pair-layout.rst
 .. _011: 011-pair-flat-timing.rst

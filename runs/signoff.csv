@@ -29,6 +29,36 @@ pastelle_pair_1200,setup_slack_ns,-0.210963
 pastelle_pair_1200,synth_cells,2
 pastelle_pair_1200,timed_endpoints,1280
 pastelle_pair_1200,wire_length_um,639.411
+pastelle_pair_1200_eco1,bench_cycles,49901
+pastelle_pair_1200_eco1,bench_mac_columns,32
+pastelle_pair_1200_eco1,cell_area_um2,1.3122
+pastelle_pair_1200_eco1,core_area_um2,940.585
+pastelle_pair_1200_eco1,die_area_um2,63059.5
+pastelle_pair_1200_eco1,excepted_endpoints,8
+pastelle_pair_1200_eco1,exceptions,4
+pastelle_pair_1200_eco1,hold_slack_ns,-0.221842
+pastelle_pair_1200_eco1,max_delays_ns,0.8333
+pastelle_pair_1200_eco1,period_ns,0.8333
+pastelle_pair_1200_eco1,power_mw,115.82
+pastelle_pair_1200_eco1,setup_slack_ns,-0.212832
+pastelle_pair_1200_eco1,synth_cells,2
+pastelle_pair_1200_eco1,timed_endpoints,1280
+pastelle_pair_1200_eco1,wire_length_um,639.411
+pastelle_pair_eco1,bench_cycles,48522
+pastelle_pair_eco1,bench_mac_columns,32
+pastelle_pair_eco1,cell_area_um2,1.3122
+pastelle_pair_eco1,core_area_um2,940.585
+pastelle_pair_eco1,die_area_um2,63059.5
+pastelle_pair_eco1,excepted_endpoints,8
+pastelle_pair_eco1,exceptions,4
+pastelle_pair_eco1,hold_slack_ns,-0.201611
+pastelle_pair_eco1,max_delays_ns,0.9375
+pastelle_pair_eco1,period_ns,0.9375
+pastelle_pair_eco1,power_mw,106.219
+pastelle_pair_eco1,setup_slack_ns,-0.12401
+pastelle_pair_eco1,synth_cells,2
+pastelle_pair_eco1,timed_endpoints,1280
+pastelle_pair_eco1,wire_length_um,639.691
 pastelle_sa,bench_centroid_cycles,2856
 pastelle_sa,bench_cycles,30424
 pastelle_sa,bench_mac_columns,32
@@ -65,3 +95,39 @@ pastelle_sa_1200,setup_slack_ns,0.03549
 pastelle_sa_1200,synth_cells,40403
 pastelle_sa_1200,timed_endpoints,60950
 pastelle_sa_1200,wire_length_um,449715
+pastelle_sa_1200_eco1,bench_centroid_cycles,2856
+pastelle_sa_1200_eco1,bench_cycles,31158
+pastelle_sa_1200_eco1,bench_mac_columns,32
+pastelle_sa_1200_eco1,bench_tile_load_cycles,705
+pastelle_sa_1200_eco1,cell_area_um2,9051.98
+pastelle_sa_1200_eco1,centroid_cycles_at_32_columns,2856
+pastelle_sa_1200_eco1,core_area_um2,30104.3
+pastelle_sa_1200_eco1,die_area_um2,30958.7
+pastelle_sa_1200_eco1,excepted_endpoints,1174
+pastelle_sa_1200_eco1,exceptions,12
+pastelle_sa_1200_eco1,hold_slack_ns,0.007419
+pastelle_sa_1200_eco1,max_delays_ns,0.8333
+pastelle_sa_1200_eco1,period_ns,0.8333
+pastelle_sa_1200_eco1,power_mw,57.9285
+pastelle_sa_1200_eco1,setup_slack_ns,0.035481
+pastelle_sa_1200_eco1,synth_cells,40302
+pastelle_sa_1200_eco1,timed_endpoints,60958
+pastelle_sa_1200_eco1,wire_length_um,458505
+pastelle_sa_eco1,bench_centroid_cycles,2856
+pastelle_sa_eco1,bench_cycles,30424
+pastelle_sa_eco1,bench_mac_columns,32
+pastelle_sa_eco1,bench_tile_load_cycles,705
+pastelle_sa_eco1,cell_area_um2,8943.77
+pastelle_sa_eco1,centroid_cycles_at_32_columns,2856
+pastelle_sa_eco1,core_area_um2,30104.3
+pastelle_sa_eco1,die_area_um2,30958.7
+pastelle_sa_eco1,excepted_endpoints,1176
+pastelle_sa_eco1,exceptions,12
+pastelle_sa_eco1,hold_slack_ns,0.00827
+pastelle_sa_eco1,max_delays_ns,0.9375
+pastelle_sa_eco1,period_ns,0.9375
+pastelle_sa_eco1,power_mw,53.0928
+pastelle_sa_eco1,setup_slack_ns,0.042931
+pastelle_sa_eco1,synth_cells,39897
+pastelle_sa_eco1,timed_endpoints,60959
+pastelle_sa_eco1,wire_length_um,470389

@@ -22,8 +22,23 @@ $(ECO_ACTIVITY_CHECKS): tb/pastelle_activity_checks.sv eco/activity_checks.patch
 	patch -s -p1 -d $(ECO_ACTIVITY_OUT) < eco/activity_checks.patch
 	@! ls $(ECO_ACTIVITY_OUT)/tb/*.orig $(ECO_ACTIVITY_OUT)/tb/*.rej 2>/dev/null | grep . || { echo "$@: the patch did not apply cleanly"; exit 1; }
 
+# Bad input $(1) at eco1: sed script tests/cases/stuck_$(1).sed on the eco1 copy of
+# $(2).sv, whose workload run must print the FAIL line of enable $(3) in idle cycles, as
+# check-activity requires of the release's RTL (the pair's three surviving mutants)
+eco_activity_bad = \
+	rm -rf $(ECO_ACTIVITY_OUT)/$(1) && mkdir -p $(ECO_ACTIVITY_OUT)/$(1)/rtl && cp $(ECO_RTL)/*.sv $(ECO_ACTIVITY_OUT)/$(1)/rtl/ && \
+	sed -f tests/cases/stuck_$(1).sed $(ECO_RTL)/$(2).sv > $(ECO_ACTIVITY_OUT)/$(1)/rtl/$(2).sv && \
+	! cmp -s $(ECO_RTL)/$(2).sv $(ECO_ACTIVITY_OUT)/$(1)/rtl/$(2).sv || { echo "check-activity-eco1: stuck_$(1).sed changed nothing"; exit 1; }; \
+	sed 's|^$(ECO_RTL)/|$(ECO_ACTIVITY_OUT)/$(1)/rtl/|' $(ECO_ACTIVITY_OUT)/eco1.f > $(ECO_ACTIVITY_OUT)/$(1)/files.f; \
+	grep -q '^$(ECO_ACTIVITY_OUT)/$(1)/rtl/$(2).sv$$' $(ECO_ACTIVITY_OUT)/$(1)/files.f || \
+	  { echo "check-activity-eco1: the stuck_$(1) copy is not in the file list"; exit 1; }; \
+	$(ACTIVITY_RUN) -f $(ECO_ACTIVITY_OUT)/$(1)/files.f +test=workload +preload_reads=$(ECO_PRELOAD_READS) > $(ECO_ACTIVITY_OUT)/$(1).log 2>&1; \
+	grep 'ACTIVITY FAIL $(ACTIVITY_UNIT) $(3) cycles while idle: [1-9][0-9]*, expected 0' $(ECO_ACTIVITY_OUT)/$(1).log || \
+	  { echo "check-activity-eco1 passed $(1) stuck at 1"; exit 1; }
+
 # Both runs on the eco1 RTL must give the eco1 counts in both instances. The same runs on
-# release 1.1's RTL must fail on the weight RAM 0 count.
+# release 1.1's RTL must fail on the weight RAM 0 count, and the workload run on eco1
+# copies with each of the pair's three surviving mutants put in must fail on its enable.
 check-activity-eco1: check-eco1-revision $(ECO_RTL)/patched $(ECO_ACTIVITY_CHECKS)
 	@mkdir -p $(ECO_ACTIVITY_OUT)
 	printf '%s\n' $(PAIR_RTL_FILES) $(MODEL_FILES) tb/pastelle_model.sv tb/pastelle_pair_tb.sv $(ECO_ACTIVITY_CHECKS) > $(ECO_ACTIVITY_OUT)/eco1.f
@@ -46,7 +61,10 @@ check-activity-eco1: check-eco1-revision $(ECO_RTL)/patched $(ECO_ACTIVITY_CHECK
 	  grep -E 'ACTIVITY FAIL $(ACTIVITY_UNIT) weight RAM 0 preload reads outside centroids: [0-9]+, expected $(firstword $(subst $(comma), ,$(ECO_PRELOAD_READS)))' $$log || \
 	    { echo "check-activity-eco1: release 1.1 passed the eco1 count in run $$run"; exit 1; }; \
 	done
-	@echo "activity check eco1: preload reads $(ECO_PRELOAD_LINE) in both instances in runs $(ACTIVITY_RUNS), and release 1.1 fails on the weight RAM 0 count"
+	@$(call eco_activity_bad,fetch_valid,pastelle_mac_array,accumulator enable)
+	@$(call eco_activity_bad,weight_enable,pastelle_mlp,weight RAM 1 read)
+	@$(call eco_activity_bad,index_write,pastelle_fill,index RF write)
+	@echo "activity check eco1: preload reads $(ECO_PRELOAD_LINE) in both instances in runs $(ACTIVITY_RUNS), release 1.1 fails on the weight RAM 0 count, and eco1 fails on fetch_valid, the scale 1 weight RAM enable and index_write stuck at 1"
 
 # Every directed run on the eco1 RTL, then the split run on a copy whose preload is
 # no longer held in a cycle that writes the held scale's RAM, which must fail

@@ -306,7 +306,7 @@ of weight RAM 0 outside centroids in release 1.1 (12 + 65 + 65 + 74), 24 under
 the new rule in the workload and basic runs, centroid and tile load cycles
 unchanged, and the chip-enable slacks of run 028. Both readings found the
 faults E1 to E5, and the plan was fixed as below. Record 030 covers the ECO
-runs and record 031 the release run.
+runs and records 031 and 032 the release runs.
 
 .. list-table::
    :header-rows: 1

@@ -436,10 +436,10 @@ nets routed anew             -                 3,722             -              
 ===========================  ================  ================  ================  ================
 
 The release figures are those of run 029, the eco1 figures those of the
-eco1 sign-off runs of record 030, which record 031 repeats from a clean
-checkout. The pairs of eco1 are built on the eco1 blocks, and their flat
-timing across the shared edge passes at each grade's period with 30 ps of
-skew either way.
+eco1 sign-off runs of record 030, which the release runs 031 and 032
+repeat from a clean checkout. The pairs of eco1 are built on the eco1
+blocks, and their flat timing across the shared edge passes at each grade's
+period with 30 ps of skew either way.
 
 Hand-off constraints
 --------------------

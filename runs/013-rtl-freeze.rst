@@ -86,4 +86,4 @@ broadcast port (four outputs that show the half row in flight), the top
 level and the MLP (their wiring) and the parameter registers (the restart on
 a parameter half row of the held scale, and the hold in a cycle that writes
 its RAM), and keeps the names that the locked activity checks bind. Records
-030 and 031 give the ECO and its sign-off.
+030, 031 and 032 give the ECO and its sign-off.

@@ -189,8 +189,10 @@ the run, on the working build of record 030.
 Not run or open
 ---------------
 
-- The released pairs were not signed off in this run (above); run 029 is
-  their last sign-off.
+- The released pairs were not signed off in this run (above); run 029 was
+  their last sign-off until run 032 (record 032), the whole release run of
+  the same commit, which ran the sign-off of every level with nothing
+  stopped.
 - ``make ci`` was not run by hand on this commit; its new steps ran one by
   one on the working build (``ci-signoff-block-at-eco1`` in 74 s,
   ``equiv-synth-at-eco1`` in 22 s, the eco1 activity and preload checks in

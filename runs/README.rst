@@ -32,6 +32,10 @@ run    record      stage       setup WNS   TNS       hold WNS  overflow  markers
 030    `030`_      sign-off    +35.5 ps    0         +7.4 ps   0         0        18,215 um² (61%)
 031    `031`_      sign-off    +42.9 ps    0         +8.3 ps   0         0        18,107 um² (60%)
 031    `031`_      sign-off    +35.5 ps    0         +7.4 ps   0         0        18,215 um² (61%)
+032    `032`_      sign-off    +43.0 ps    0         +8.3 ps   0         0        18,104 um² (60%)
+032    `032`_      sign-off    +35.5 ps    0         +7.3 ps   0         0        18,211 um² (60%)
+032    `032`_      sign-off    +42.9 ps    0         +8.3 ps   0         0        18,107 um² (60%)
+032    `032`_      sign-off    +35.5 ps    0         +7.4 ps   0         0        18,215 um² (61%)
 =====  ==========  ==========  ==========  ========  ========  ========  =======  ================
 
 Run 001 gives synthesis's own timing with ideal clocks. Run 003 stitched the
@@ -69,7 +73,9 @@ placer spread the new cells, and the first sign-off of both eco1 blocks. Run
 031 is release 1.2: ``make signoff`` from a clean checkout of commit
 ``43965a3``, with the eco1 layouts of run 030 built again (rows for the eco1
 blocks; the release blocks repeat run 029), and the released pairs' sign-off
-stopped.
+stopped. Run 032 is the whole release run of the same commit, nothing
+stopped, with rows for the 1.067 GHz and 1.2 GHz release blocks and then
+their eco1 blocks; every figure repeats runs 029 and 031.
 
 The pair's runs build ``pastelle_pair`` on the block's latest run. Edge slack
 is the worst over every path from ``u_west`` into ``u_east`` in the flat run,
@@ -81,6 +87,9 @@ with each block at its own sign-off power of 53.1 mW. Run 028 is
 ``pastelle_pair_1200`` on run 028's 1.2 GHz block, at 833.3 ps and 57.9 mW
 a block, with the abstract's opening over ``ring_rst_n`` narrowed. Run 029
 rebuilt both pairs in release 1.1 (first row 1.067 GHz, second 1.2 GHz).
+Run 032 rebuilt all four pairs in release 1.2: the release pairs of both
+grades, then ``pastelle_pair_eco1`` and ``pastelle_pair_1200_eco1`` on the
+eco1 blocks.
 
 =====  ==========  ==========  ==========  ============  ============  =======
 run    record      block run   edge setup  edge hold FF  drop VSS      markers
@@ -94,6 +103,10 @@ run    record      block run   edge setup  edge hold FF  drop VSS      markers
 028    `028`_      028         +356.6 ps   +57.9 ps      1.50%         0
 029    `029`_      029         +409.5 ps   +54.4 ps      1.38%         0
 029    `029`_      029         +356.6 ps   +57.9 ps      1.50%         0
+032    `032`_      032         +409.5 ps   +54.4 ps      1.38%         0
+032    `032`_      032         +356.6 ps   +57.9 ps      1.50%         0
+032    `032`_      032         +413.7 ps   +54.1 ps      1.38%         0
+032    `032`_      032         +356.6 ps   +58.2 ps      1.50%         0
 =====  ==========  ==========  ==========  ============  ============  =======
 
 .. _001: 001-first-synthesis.rst
@@ -116,5 +129,6 @@ run    record      block run   edge setup  edge hold FF  drop VSS      markers
 .. _029: 029-release-1.1.rst
 .. _030: 030-eco1.rst
 .. _031: 031-release-1.2.rst
+.. _032: 032-release-1.2-signoff.rst
 .. _010: 010-pair-layout.rst
 .. _011: 011-pair-flat-timing.rst

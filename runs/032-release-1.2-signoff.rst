@@ -188,10 +188,10 @@ Three of the pair's mutants survive sign-off's bench, which sees only the
 pair's ports (93.3% at every pair). At the release ``check-activity`` runs
 the workload on copies of the RTL with each put in and must see its idle
 enable (record 025). The eco1 activity check of release 1.2 ran no such
-copy, so at eco1 no check caught them. The commit after this run adds the
-same three copies to ``check-activity-eco1`` (``eco/tests.mk``), made from
-the patched eco1 RTL and checked with the eco1 counts; each must print its
-own FAIL line. On the working build, at 4 threads:
+copy, so at eco1 no check caught them. Commit ``024b38a``, after this run,
+adds the same three copies to ``check-activity-eco1`` (``eco/tests.mk``),
+made from the patched eco1 RTL and checked with the eco1 counts; each must
+print its own FAIL line. On the working build, at 4 threads:
 
 ::
 

@@ -358,8 +358,8 @@ runs and records 031 and 032 the release runs.
      - The ECO'd block is a revision with levels of its own, whose design
        files list a copy of ``rtl/`` with ``eco/preload.patch`` applied, with
        locked copies of their grade's limits. ``rtl/`` stays release 1.1's.
-     - ``make signoff`` on the four eco1 levels and the lock check (record
-       031).
+     - ``make signoff`` on the four eco1 levels and the lock check (records
+       031, 032).
    * - E4
      - A new flop hung on the nearest leaf buffer lands among the gated
        parameter flops, for example under the layer-1 bias gate, and clocks

@@ -266,8 +266,6 @@ foreach flop_entry $eco_flops {
   set next [lindex [next_scan_pins [[$best findITerm QN] getNet]] 0]
   lassign $next kind target
   if {$kind eq "port"} {
-    set follower_net [$target getNet]
-    set scan_input [[$best findITerm QN] getNet]
     error "neighbour [$best getName] ends chain $chain; stitching there is not handled"
   }
   set scan_input [$target getNet]

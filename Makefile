@@ -69,15 +69,27 @@ $(BUILD)/$(1).odb: $(BUILD)/stamps/$(1)
 endef
 
 # The release's layout stages. Revision eco1 makes its 8_final.odb by the ECO
-# stages of eco/eco.mk, from the release's routed database.
-ifeq ($(REVISION),)
+# stages of eco/eco.mk, from the release's routed database. Revision lp is
+# laid out anew by the release's stages, with spare cells placed after global
+# placement and a power recovery step on the routed block (lp/lp.mk).
+ifneq ($(REVISION),eco1)
 $(eval $(call layout_stage,2_floorplan,$(BUILD)/synth.v,flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl))
 $(eval $(call layout_stage,3_scan,$(BUILD)/2_floorplan.odb,flow/scan_swap.tcl))
 $(eval $(call layout_stage,4_global_place,$(BUILD)/3_scan.odb,flow/global_place.tcl))
+ifeq ($(REVISION),lp)
+$(eval $(call layout_stage,4_spares,$(BUILD)/4_global_place.odb,lp/spares.tcl))
+$(eval $(call layout_stage,5_place,$(BUILD)/4_spares.odb,flow/place.tcl))
+else
 $(eval $(call layout_stage,5_place,$(BUILD)/4_global_place.odb,flow/place.tcl))
+endif
 $(eval $(call layout_stage,6_cts,$(BUILD)/5_place.odb,flow/cts.tcl flow/scan_stitch.tcl scripts/clock_report.tcl,slow fast))
 $(eval $(call layout_stage,7_route,$(BUILD)/6_cts.odb,flow/route.tcl scripts/clock_report.tcl,slow fast))
-ifeq ($(GRADE),1067)
+ifeq ($(REVISION),lp)
+$(eval $(call layout_stage,7_recover,$(BUILD)/7_route.odb,lp/recover.tcl,slow fast))
+$(eval $(call layout_stage,7_eco_shift,$(BUILD)/7_recover.odb,flow/eco.tcl,slow fast,constraints/shift.sdc))
+$(eval $(call layout_stage,7_eco,$(BUILD)/7_eco_shift.odb,flow/eco.tcl,slow fast))
+$(eval $(call layout_stage,8_final,$(BUILD)/7_eco.odb,flow/final.tcl scripts/clock_report.tcl,slow fast))
+else ifeq ($(GRADE),1067)
 $(eval $(call layout_stage,7_eco_shift,$(BUILD)/7_route.odb,flow/eco.tcl,slow fast,constraints/shift.sdc))
 $(eval $(call layout_stage,7_eco,$(BUILD)/7_eco_shift.odb,flow/eco.tcl,slow fast))
 $(eval $(call layout_stage,8_final,$(BUILD)/7_eco.odb,flow/final.tcl scripts/clock_report.tcl,slow fast))
@@ -171,3 +183,4 @@ include flow/pair/pair.mk
 include flow/handoff.mk
 include checks/checks.mk
 include eco/eco.mk
+include lp/lp.mk

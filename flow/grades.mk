@@ -19,14 +19,23 @@ endif
 # of the grade's release build (eco/eco.mk): levels, design files and build
 # folders of their own, started from the release's routed database. The
 # hand-off keeps the grade's cell name (HANDOFF_CELL).
+# REVISION=lp selects release 1.3's revision of the 1.067 GHz block, built for
+# power (lp/lp.mk): the eco1 function laid out anew from its own synthesis.
 REVISION ?=
-REVISIONS := eco1
+REVISIONS := eco1 lp
 
 ifeq ($(REVISION),)
 REVISION_SUFFIX :=
 else ifeq ($(REVISION),eco1)
 REVISION_SUFFIX := _eco1
 PAIR_DESIGN_FILE := designs/pastelle_pair$(GRADE_SUFFIX)_eco1.json
+else ifeq ($(REVISION),lp)
+ifneq ($(GRADE),1067)
+$(error REVISION=lp is a revision of the 1.067 GHz grade only)
+endif
+REVISION_SUFFIX := _lp
+PAIR_DESIGN_FILE := designs/pastelle_pair_lp.json
+REVISION_SETTINGS := lp/settings.tcl
 else
 $(error REVISION is empty or one of $(REVISIONS), not '$(REVISION)')
 endif
@@ -34,13 +43,13 @@ endif
 RELEASE_DESIGN := pastelle_sa$(GRADE_SUFFIX)
 HANDOFF_CELL := $(RELEASE_DESIGN)
 DESIGN := pastelle_sa$(GRADE_SUFFIX)$(REVISION_SUFFIX)
-ifneq ($(REVISION),)
+ifeq ($(REVISION),eco1)
 TARGET_DEF := build/$(DESIGN)/3_repair_shift.def
 FLOORPLAN_BUILD := build/$(RELEASE_DESIGN)
 endif
 PAIR := pastelle_pair$(GRADE_SUFFIX)$(REVISION_SUFFIX)
 DESIGN_FILE := designs/$(DESIGN).json
-SETTINGS := flow/settings$(GRADE_SUFFIX).tcl
+SETTINGS := $(or $(REVISION_SETTINGS),flow/settings$(GRADE_SUFFIX).tcl)
 PAIR_SETTINGS := flow/pair/settings$(GRADE_SUFFIX).tcl
 
 # Module names stay those of the RTL at both grades; the hand-off of the

@@ -25,3 +25,5 @@ $(BUILD)/stamps/synth $(PAIR_BUILD)/stamps/synth: $(LP_RTL)/patched
 endif
 
 include lp/tests.mk
+include lp/tests_spares.mk
+include lp/tests_rtl.mk

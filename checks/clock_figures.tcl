@@ -23,8 +23,9 @@ proc fault {text} {
 }
 
 set scan_flops 0
+# Spare flops have their clock pin tied off
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops }
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} { incr scan_flops }
 }
 set clocked 0
 

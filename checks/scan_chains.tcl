@@ -8,8 +8,9 @@ read_def $::env(CHECK_DEF)
 set block [ord::get_db_block]
 
 set scan_flops 0
+# Spare flops are in no chain
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops }
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} { incr scan_flops }
 }
 
 # Scan inputs and ports behind a net, through buffers and inverters, each

@@ -207,6 +207,7 @@ if {$floorplan_only} {
 }
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {[string match spare_* [$inst getName]]} continue
   if {[string match SDFH* $master]} { incr scan_flops }
   if {[string match DFF* $master]} { incr plain_flops }
 }

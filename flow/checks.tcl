@@ -78,6 +78,8 @@ proc check_constraints {report {ignore {}}} {
     set line [string trim $line]
     if {$line eq "" || [string match Warning:* $line]} continue
     if {$ignore ne "" && [string match $ignore $line]} continue
+    # Spare flops have their clock pin tied off
+    if {[string match spare_*/CLK $line]} continue
     lappend faults $line
   }
   if {[llength $faults]} {

@@ -32,7 +32,7 @@ set hold_corner [lindex $corners end]
 set core_flops {}
 set ring_flops {}
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
   set clock_pin [$inst findITerm CLK]
   set clock [clock_port $clock_pin]
   set pin [get_pins [string map {\\ ""} [$inst getName]]/CLK]

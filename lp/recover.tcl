@@ -50,7 +50,7 @@ set floor [expr {$setup_margin + $recovery_setup_reserve}]
 set candidates {}
 foreach inst [get_cells *] {
   set cell [get_property $inst ref_name]
-  if {![string match *_ASAP7_75t_SL $cell]} continue
+  if {![string match *_ASAP7_75t_SL $cell] || [regexp {^(FILLER|DECAP|TAPCELL)} $cell]} continue
   if {[[[ord::get_db_block] findInst [get_full_name $inst]] isDoNotTouch]} continue
   set slack [output_slack $inst]
   if {$slack < $floor + $recovery_min_gain} continue

@@ -20,7 +20,9 @@ if {[llength $gates] != 8} { error "expected 8 memory clock gates, found [llengt
 
 if {$placed} {
   estimate_parasitics -placement
-  set_clock_latency $memory_gate_margin [get_clocks clk]
+  set margin $memory_gate_margin
+  if {[info exists ::env(MEMORY_GATE_MARGIN)]} { set margin $::env(MEMORY_GATE_MARGIN) }
+  set_clock_latency $margin [get_clocks clk]
   set_clock_latency 0 $gate_pins
 } else {
   set ::clock_tree_built 1

@@ -27,3 +27,28 @@ endif
 include lp/tests.mk
 include lp/tests_spares.mk
 include lp/tests_rtl.mk
+
+# Memory clock gates at placement, after the tree and on the final block:
+# every enable must meet, at placement with the gate's clock taken early by
+# memory_gate_margin. The same report at placement with 600 ps held back,
+# more than any enable has, must fail.
+LP_GATES_OUT := $(CHECK_OUT)/gates
+gate_report = STAGE_INPUT=$(BUILD)/$(1).odb STAGE_SDC=constraints/func.sdc STAGE_CORNERS="slow fast" $(2) $(PNR_RUN) lp/gate_report.tcl
+
+.PHONY: check-gates-lp
+check-gates-lp: check-lp-revision
+	$(call need_files,$(BUILD)/5_place.odb $(BUILD)/6_cts.odb $(BUILD)/8_final.odb $(BUILD)/8_final.spef)
+	@mkdir -p $(LP_GATES_OUT)
+	@for stage in 5_place 6_cts 8_final; do \
+	  $(call gate_report,$$stage) > $(LP_GATES_OUT)/$$stage.log 2>&1 || { grep -iE 'error' $(LP_GATES_OUT)/$$stage.log; exit 1; }; \
+	done
+	@grep -h '^GATE' $(LP_GATES_OUT)/5_place.log | head -1 > $(LP_GATES_OUT)/gates.txt
+	@grep -h '^GATE [0-9]' $(LP_GATES_OUT)/5_place.log $(LP_GATES_OUT)/6_cts.log $(LP_GATES_OUT)/8_final.log >> $(LP_GATES_OUT)/gates.txt
+	@cat $(LP_GATES_OUT)/gates.txt
+	@test $$(grep -c '^GATE [0-9]' $(LP_GATES_OUT)/gates.txt) -eq 24 || { echo "check-gates-lp: FAIL, expected 8 gates at 3 stages"; exit 1; }
+	@awk '/^GATE [0-9]/ && ($$4 < 0 || $$5 < 0) { print "check-gates-lp: FAIL, enable of " $$3 " misses at " $$2; bad = 1 } END { exit bad }' $(LP_GATES_OUT)/gates.txt
+	@awk '/^GATE 8_final/ && $$11 < 0 { print "check-gates-lp: FAIL, hold at the macro behind " $$3 " misses"; bad = 1 } END { exit bad }' $(LP_GATES_OUT)/gates.txt
+	@$(call gate_report,5_place,MEMORY_GATE_MARGIN=600) > $(LP_GATES_OUT)/bad.log 2>&1
+	@awk '/^GATE [0-9]/ && $$4 < 0 { found = 1 } END { exit !found }' $(LP_GATES_OUT)/bad.log || \
+	  { echo "check-gates-lp passed enables with 600 ps held back"; exit 1; }
+	@echo "memory gate check: every enable meets at placement with $$(grep -m1 -o 'memory_gate_margin [0-9]*' lp/settings.tcl | cut -d' ' -f2) ps held back, after the tree and on the final block, hold at the macros meets on the final block, and the check fails with 600 ps held back"

@@ -15,3 +15,9 @@ set recovery_min_gain 10
 # registers that launch its enable (60 ps to its macro, which the tree
 # clocks 40 ps early). At placement each enable must meet with that margin.
 set memory_gate_margin 100
+
+# Functional ECO
+# The scan-shift hold repair after recovery can lengthen functional paths
+# (13 ps on the MAC accumulators), so setup is repaired wherever slack is
+# under this margin.
+set eco_setup_margin 20

@@ -72,6 +72,21 @@ foreach clock {clk ring_clk} {
 
 if {$clocked != $scan_flops} { fault "clocks reach $clocked of $scan_flops registers" }
 
+# Memory clock pins, stated beside the registers' figures
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni {clk wclk rclk}} continue
+    set pin [get_pins [string map {\\ ""} [$inst getName]]/[[$iterm getMTerm] getName]]
+    set times [clock_arrival $pin clk slow]
+    if {![llength $times]} {
+      fault "no clk arrival at [get_full_name $pin]"
+      continue
+    }
+    puts [format "%-8s memory %-48s insertion %6.1f ps" clk [get_full_name $pin] [lindex $times 1]]
+  }
+}
+
 if {$faults} {
   puts "CLOCK FIGURES FAIL: $faults faults"
   exit 1

@@ -142,7 +142,7 @@ for {set grid_row 0} {$grid_row < $spare_rows} {incr grid_row} {
     lassign $place row x y
     set prefix spare_${grid_row}_$column
 
-    set tie_net [odb::dbNet_create $block ${prefix}_tie]
+    set tie_net [odb::dbNet_create $block ${prefix}_low]
     foreach kind [concat tie [dict keys $spare_cells]] {
       set master [dict get $masters $kind]
       set inst [odb::dbInst_create $block $master ${prefix}_$kind]

@@ -8,7 +8,7 @@ read_def $::env(CHECK_DEF)
 set block [ord::get_db_block]
 set weak [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} break
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} break
 }
 set net [[$inst findITerm CLK] getNet]
 set swapped {}

@@ -12,7 +12,7 @@ MODEL_FILES := models/fakeram_256x128.v models/fakeram7_64x256.v models/fakeregf
   check-handoff-repeat \
   ci-signoff-block ci-mutants-block ci-signoff-pair ci-coverage-pair ci-lane-block ci-lane-pair-bench ci-lane-pair-coverage ci-lane-flow \
   signoff-block-run signoff-pair-run signoff-inputs signoff-checks-beside check-handoff-release check-handoff-grade check-handoff-grade-bad check-pair-grade check-pair-grade-bad \
-  check-handoff-lef-eco1
+  check-handoff-lef-eco1 check-handoff-lef-lp
 
 # Four-state reset check, and the same run with an unknown chain input, which must fail
 check-reset-x:
@@ -332,6 +332,34 @@ check-handoff-lef-eco1:
 	  echo "hand-off LEF check passed a LEF with its SIZE line changed"; exit 1; fi
 	@echo "HANDOFF LEF PASS: $(HANDOFF)/$(HANDOFF_CELL).lef equals the LEF of $(RELEASE_NAME) byte for byte ($$(cut -d' ' -f2 $(LEF_OUT)/built.txt) bytes), and a LEF with its SIZE line changed fails"
 
+# The lp block is laid out anew, so its abstract has obstructions of its own
+# and is compared by its outline and pins with the release LEF, built by the
+# release's rule in the same checkout at REVISION empty. That LEF must first
+# equal the LEF line of the release manifest, which release 1.1 kept. A copy
+# of the lp LEF with one pin moved up by 0.128 um must fail, naming that pin.
+RELEASE_HANDOFF := build/handoff$(GRADE_SUFFIX)
+LEF_MOVED_PIN := bc_in_data[5]
+
+check-handoff-lef-lp:
+	@test "$(REVISION)" = lp || { echo "check-handoff-lef-lp: run with REVISION=lp"; exit 1; }
+	@mkdir -p $(LEF_OUT)
+	$(MAKE) --no-print-directory REVISION= $(RELEASE_HANDOFF)/$(HANDOFF_CELL).lef > $(LEF_OUT)/release.log 2>&1 || { tail -20 $(LEF_OUT)/release.log; exit 1; }
+	$(MAKE) --no-print-directory $(HANDOFF)/$(HANDOFF_CELL).lef > $(LEF_OUT)/handoff.log 2>&1 || { tail -20 $(LEF_OUT)/handoff.log; exit 1; }
+	@grep '^$(HANDOFF_CELL)\.lef ' $(RELEASE_MANIFEST) > $(LEF_OUT)/release.txt && test $$(wc -l < $(LEF_OUT)/release.txt) -eq 1 || \
+	  { echo "HANDOFF LEF FAIL: $(RELEASE_MANIFEST) has no single line for $(HANDOFF_CELL).lef"; exit 1; }
+	@$(call lef_line,$(RELEASE_HANDOFF)/$(HANDOFF_CELL).lef) > $(LEF_OUT)/reference.txt
+	@diff $(LEF_OUT)/release.txt $(LEF_OUT)/reference.txt > $(LEF_OUT)/reference.diff || \
+	  { cat $(LEF_OUT)/reference.diff; echo "HANDOFF LEF FAIL: $(RELEASE_HANDOFF)/$(HANDOFF_CELL).lef is not the LEF of $(RELEASE_NAME)"; exit 1; }
+	python3 -B checks/lef_pins.py $(RELEASE_HANDOFF)/$(HANDOFF_CELL).lef $(HANDOFF)/$(HANDOFF_CELL).lef > $(LEF_OUT)/pins.log 2>&1 || \
+	  { cat $(LEF_OUT)/pins.log; exit 1; }
+	@cat $(LEF_OUT)/pins.log
+	python3 tests/cases/lef_pin_moved.py $(HANDOFF)/$(HANDOFF_CELL).lef $(LEF_OUT)/moved.lef '$(LEF_MOVED_PIN)' 0.128
+	@if python3 -B checks/lef_pins.py $(RELEASE_HANDOFF)/$(HANDOFF_CELL).lef $(LEF_OUT)/moved.lef > $(LEF_OUT)/moved.log 2>&1; then \
+	  cat $(LEF_OUT)/moved.log; echo "LEF pin check passed a LEF with pin $(LEF_MOVED_PIN) moved"; exit 1; fi
+	@grep -E '^(FAULT|LEF PINS)' $(LEF_OUT)/moved.log
+	@test $$(grep -c '^FAULT' $(LEF_OUT)/moved.log) -eq 1 && grep -qF 'FAULT PIN $(LEF_MOVED_PIN): ' $(LEF_OUT)/moved.log
+	@echo "HANDOFF LEF PASS: $(HANDOFF)/$(HANDOFF_CELL).lef keeps the outline and pins of $(RELEASE_HANDOFF)/$(HANDOFF_CELL).lef, the LEF of $(RELEASE_NAME) byte for byte, and a LEF with pin $(LEF_MOVED_PIN) moved fails"
+
 # Speed grade of the hand-off: the grade's cell in every file and never the
 # other grade's, and clk's minimum_period in its Liberty files, by the rule
 # of the revision
@@ -344,8 +372,8 @@ check-handoff-grade:
 
 # The same check on the hand-off with the netlist's module and the SS
 # Liberty's clk minimum_period of the other grade, which must fail. For eco1
-# also on the hand-off with release 1.0.1's TT figure in the TT Liberty,
-# which the release rule of the 1.067 GHz grade would pass.
+# and lp also on the hand-off with release 1.0.1's TT figure in the TT
+# Liberty, which the release rule of the 1.067 GHz grade would pass.
 ECO_BAD_PERIOD := 649.64856
 
 check-handoff-grade-bad:
@@ -505,12 +533,20 @@ signoff-pair-run:
 # 1.067 GHz grade only, and revision eco1 has its own activity and preload
 # checks in their place. The release check compares each grade's hand-off
 # with its release 1.1 manifest, and for eco1 the LEF check takes its place.
-# The repeat check deletes and rebuilds the views and the GDS, so it never
-# runs beside the sign-off command.
+# Revision lp has a set of its own, with its activity, spare, read and gate
+# checks (lp/*.mk), the reset and row checks on its RTL, and the LEF pin
+# check. The repeat check deletes and rebuilds the views and the GDS, so it
+# never runs beside the sign-off command.
+ifeq ($(REVISION),lp)
+SIGNOFF_CHECKS := check-activity-lp check-spares-lp check-defined-reads-lp check-gates-lp check-targets check-layout flat-timing flat-timing-bad \
+  check-handoff-sdc-bad check-handoff-timing check-handoff-timing-bad check-handoff-grade check-handoff-grade-bad check-pair-grade \
+  check-reset-x check-row-reset check-handoff-lef-lp
+else
 SIGNOFF_CHECKS := $(if $(REVISION),check-activity-eco1 check-preload-eco1,check-activity) check-targets check-layout flat-timing flat-timing-bad \
   check-handoff-sdc-bad check-handoff-timing check-handoff-timing-bad check-handoff-grade check-handoff-grade-bad check-pair-grade \
   $(if $(REVISION),,$(if $(GRADE_SUFFIX),check-pair-grade-bad,check-reset-x check-assertions check-row-reset)) \
   $(if $(REVISION),check-handoff-lef-$(REVISION),check-handoff-release)
+endif
 
 signoff-inputs: final views pair $(HANDOFF_FILES)
 

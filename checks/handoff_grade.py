@@ -7,22 +7,24 @@ grade (make check-handoff-grade).
 GRADE is 1067 or 1200, as in flow/grades.mk; the cell is pastelle_sa at
 1.067 GHz and pastelle_sa_1200 at 1.2 GHz in every revision, and the files
 are the 15 that flow/handoff.mk writes, named after that cell, with
-manifest.txt. REVISION is empty for the release or eco1. Each file must name
-the grade's cell where its kind names a cell, and nowhere the other grade's
-cell or the revision's level (pastelle_sa_eco1, pastelle_sa_1200_eco1):
+manifest.txt. REVISION is empty for the release, eco1, or lp (release 1.3,
+at 1.067 GHz only). Each file must name the grade's cell where its kind names
+a cell, and nowhere the other grade's cell or the revision's level
+(pastelle_sa_eco1, pastelle_sa_1200_eco1, pastelle_sa_lp):
   .gds   the one top cell (STRNAME records less those that SREF/AREF place)
   .lef   the one MACRO, its FOREIGN and END lines
   .v     the one module
   .lib   the one cell group; the library is the file's rootname
   .spef  *DESIGN
   .sdc   current_design
-  manifest.txt  its design line, a revision line for eco1 only, and the 15
-                names
+  manifest.txt  its design line, a revision line for a revision only, and
+                the 15 names
 The clk minimum_period (rise and fall constraint of the timing group of pin
 clk with timing_type minimum_period) in ps, with the periods of both grades
 from designs/<cell>.json:
   eco1  exactly the grade's period (937.5 or 833.3) in every Liberty file,
         which the hand-off sets (scripts/handoff_rename.py)
+  lp    exactly 937.5 in every Liberty file, as for eco1
   1200  exactly the 1.2 GHz period (833.3) in every Liberty file, as for eco1
   1067  at SS above the 1.2 GHz period and at most the 1.067 GHz period
         (937.5); release 1.0.1 keeps the timer's 906.9 ps. TT and FF are
@@ -45,7 +47,8 @@ REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 # Grade to cell and design name, as flow/grades.mk gives DESIGN
 GRADE_CELLS = {"1067": "pastelle_sa", "1200": "pastelle_sa_1200"}
 CORNERS = ("ss", "tt", "ff")
-REVISIONS = ("", "eco1")
+# Revision to the grades it exists at, as flow/grades.mk allows them
+REVISIONS = {"": ("1067", "1200"), "eco1": ("1067", "1200"), "lp": ("1067",)}
 
 
 class CheckError(Exception):
@@ -243,7 +246,7 @@ class HandoffCheck:
         self.cell = GRADE_CELLS[grade]
         self.other = GRADE_CELLS["1200" if grade == "1067" else "1067"]
         # Level names of the revision, which stay inside the build folders
-        self.levels = [f"{cell}_{revision}" for cell in GRADE_CELLS.values()] if revision else []
+        self.levels = [f"{GRADE_CELLS[level_grade]}_{revision}" for level_grade in REVISIONS[revision]] if revision else []
         self.faults = 0
 
     def fault(self, name, message):
@@ -380,9 +383,10 @@ class HandoffCheck:
 
 
 def main():
-    if len(sys.argv) not in (3, 4) or sys.argv[1] not in GRADE_CELLS or (sys.argv[3:] or [""])[0] not in REVISIONS:
+    if (len(sys.argv) not in (3, 4) or sys.argv[1] not in GRADE_CELLS
+            or sys.argv[1] not in REVISIONS.get((sys.argv[3:] or [""])[0], ())):
         print(f"usage: handoff_grade.py {'|'.join(GRADE_CELLS)} FOLDER [{'|'.join(name for name in REVISIONS if name)}]")
-        print("HANDOFF GRADE FAIL: no grade and folder")
+        print("HANDOFF GRADE FAIL: no grade and folder, or a revision that the grade does not have")
         return 1
     grade, folder = sys.argv[1], sys.argv[2]
     revision = sys.argv[3] if len(sys.argv) == 4 else ""

@@ -5,8 +5,8 @@ configuration or the pair's flow takes a block of the other grade
     python3 checks/pair_grade.py GRADE CONFIG VIEW_LIB...
 
 GRADE is the pair's grade, 1067 or 1200 as in flow/grades.mk, and the
-environment's CHECK_REVISION its revision (empty, or eco1, whose folders end
-in _eco1); CONFIG its
+environment's CHECK_REVISION its revision (empty, eco1 or lp, whose folders
+end in _eco1 or _lp; lp exists at 1067 only); CONFIG its
 sign-off configuration (signoff/pastelle_pair.toml, signoff/pastelle_pair_1200.toml);
 VIEW_LIB the block's Liberty files that the pair's flow reads
 (build/<block>/views/<block>_{ss,tt,ff}.lib, PAIR_BLOCK_LIBS in flow/pair/pair.mk).
@@ -14,7 +14,8 @@ VIEW_LIB the block's Liberty files that the pair's flow reads
   paths     every view of the configuration's [[macro]] named pastelle_sa
             (lef, gds, lib slow/typical/fast), and each VIEW_LIB, lies under
             build/pastelle_pair/ or build/pastelle_sa/ at 1067, and under
-            build/pastelle_pair_1200/ or build/pastelle_sa_1200/ at 1200; any
+            build/pastelle_pair_1200/ or build/pastelle_sa_1200/ at 1200, with
+            the revision's suffix (build/pastelle_pair_lp/); any
             other path of the entry (the block's sign-off report) lies in no
             folder named after the other grade's block or pair
   period    the clk minimum_period of each of those Liberty files, the timer's
@@ -28,8 +29,9 @@ VIEW_LIB the block's Liberty files that the pair's flow reads
             are the block's _ss, _tt and _ff files
   power     [power] macro_mw.pastelle_sa equals block_power_mw as the pair's
             flow reads it from flow/pair/settings.tcl (1067) or
-            flow/pair/settings_1200.tcl (1200), which sources settings.tcl and
-            must set block_power_mw again, or it would keep the 1.067 GHz figure
+            flow/pair/settings_1200.tcl (1200), or flow/pair/settings_lp.tcl in
+            revision lp, which source settings.tcl and must set block_power_mw
+            again, or they would keep the 1.067 GHz release figure
 
 A missing file, section or value, or a Liberty file that cannot be parsed, is
 a FAULT as well. Prints one FAULT line for each finding, and exits with 1 if
@@ -43,15 +45,19 @@ import tomllib
 
 # The shared Liberty reader is imported without leaving compiled files in checks/
 sys.dont_write_bytecode = True
-from handoff_grade import REPOSITORY, CheckError, GRADE_CELLS, clk_minimum_period, grade_period, liberty_corner, read_liberty
+from handoff_grade import REPOSITORY, REVISIONS, CheckError, GRADE_CELLS, clk_minimum_period, grade_period, liberty_corner, read_liberty
 
 # The block's cell, the same at both grades (TOP in flow/grades.mk)
 MACRO = "pastelle_sa"
 # Grade to pair name and pair settings, as flow/grades.mk gives PAIR and PAIR_SETTINGS
 GRADE_PAIRS = {"1067": "pastelle_pair", "1200": "pastelle_pair_1200"}
 GRADE_SETTINGS = {"1067": "flow/pair/settings.tcl", "1200": "flow/pair/settings_1200.tcl"}
+# A revision whose block power differs has pair settings of its own
+REVISION_SETTINGS = {"lp": "flow/pair/settings_lp.tcl"}
 CONFIG_CORNERS = {"slow": "ss", "typical": "tt", "fast": "ff"}
 REVISION = os.environ.get("CHECK_REVISION", "")
+if REVISION in REVISION_SETTINGS:
+    GRADE_SETTINGS = dict(GRADE_SETTINGS, **{grade: REVISION_SETTINGS[REVISION] for grade in GRADE_SETTINGS})
 
 
 class PairCheck:
@@ -203,6 +209,10 @@ def main():
     if len(sys.argv) < 3 or sys.argv[1] not in GRADE_PAIRS:
         print(f"usage: pair_grade.py {'|'.join(GRADE_PAIRS)} CONFIG VIEW_LIB...")
         print("PAIR GRADE FAIL: no grade and configuration")
+        return 1
+    if sys.argv[1] not in REVISIONS.get(REVISION, ()):
+        print(f"PAIR GRADE FAIL: CHECK_REVISION={REVISION} is no revision of grade {sys.argv[1]} "
+              f"({', '.join(name or 'empty' for name, grades in REVISIONS.items() if sys.argv[1] in grades)})")
         return 1
     # Paths in the configuration and the flow's settings are relative to the
     # repository's top folder, and so are the given files from here on.

@@ -36,6 +36,7 @@ endif
 REVISION_SUFFIX := _lp
 PAIR_DESIGN_FILE := designs/pastelle_pair_lp.json
 REVISION_SETTINGS := lp/settings.tcl
+REVISION_PAIR_SETTINGS := flow/pair/settings_lp.tcl
 else
 $(error REVISION is empty or one of $(REVISIONS), not '$(REVISION)')
 endif
@@ -50,7 +51,7 @@ endif
 PAIR := pastelle_pair$(GRADE_SUFFIX)$(REVISION_SUFFIX)
 DESIGN_FILE := designs/$(DESIGN).json
 SETTINGS := $(or $(REVISION_SETTINGS),flow/settings$(GRADE_SUFFIX).tcl)
-PAIR_SETTINGS := flow/pair/settings$(GRADE_SUFFIX).tcl
+PAIR_SETTINGS := $(or $(REVISION_PAIR_SETTINGS),flow/pair/settings$(GRADE_SUFFIX).tcl)
 
 # Module names stay those of the RTL at both grades; the hand-off of the
 # 1.2 GHz grade names its cell pastelle_sa_1200 (flow/handoff.mk).

@@ -1,13 +1,13 @@
 # Hand-off views of the block in one folder, with a manifest. The files are
-# named after HANDOFF_CELL, the grade's cell, in both revisions. The release
+# named after HANDOFF_CELL, the grade's cell, in every revision. The release
 # of the 1.067 GHz grade hands off the block's views as they are, in
 # build/handoff. Every other hand-off (build/handoff_1200, build/handoff_eco1,
-# build/handoff_1200_eco1) copies each file through scripts/handoff_rename.py,
-# which names the cell HANDOFF_CELL where the block's views name TOP, sets
-# clk's minimum_period in the Liberty files to the grade's period
-# (CLK_PERIOD_PS), and fails unless it finds each name token exactly where it
-# expects it. At eco1 of the 1.067 GHz grade the cell keeps its name and only
-# the Liberty files change.
+# build/handoff_1200_eco1, build/handoff_lp) copies each file through
+# scripts/handoff_rename.py, which names the cell HANDOFF_CELL where the
+# block's views name TOP, sets clk's minimum_period in the Liberty files to
+# the grade's period (CLK_PERIOD_PS), and fails unless it finds each name
+# token exactly where it expects it. At eco1 and lp of the 1.067 GHz grade
+# the cell keeps its name and only the Liberty files change.
 
 HANDOFF := build/handoff$(GRADE_SUFFIX)$(REVISION_SUFFIX)
 HANDOFF_NAMES := $(HANDOFF_CELL).gds $(HANDOFF_CELL).v $(HANDOFF_CELL).lef \

@@ -1,14 +1,14 @@
 # One file of a hand-off that is not the block's view as it is: a copy with
 # the cell renamed from the RTL's name to the grade's, and in a Liberty file
 # the clk minimum_period set to the grade's period. make handoff runs it on
-# each of the 15 files at 1.2 GHz and for revision eco1 (flow/handoff.mk); its
-# outputs are build files and are not committed.
+# each of the 15 files at 1.2 GHz and for revisions eco1 and lp
+# (flow/handoff.mk); its outputs are build files and are not committed.
 #
 #   klayout -zz -r scripts/handoff_rename.py -rd src=FILE -rd out=FILE \
 #     -rd old=pastelle_sa -rd new=pastelle_sa_1200 [-rd period=833.3]
 #
-# With new equal to old (eco1 at 1.067 GHz) the cell keeps its name. Every
-# token below must still be found, and only the minimum_period and the
+# With new equal to old (eco1 and lp at 1.067 GHz) the cell keeps its name.
+# Every token below must still be found, and only the minimum_period and the
 # Liberty library name can change.
 #
 # The kind of file comes from its extension. Only these tokens change, and each
@@ -23,8 +23,8 @@
 #   .spef  *DESIGN "pastelle_sa" (one)
 #   .sdc   current_design pastelle_sa (one)
 # The Liberty library name is the source's rootname (library
-# (pastelle_sa_eco1_ss) in the eco1 views) and becomes the output's, which at
-# the release is the same name. A file that names the old cell anywhere else,
+# (pastelle_sa_eco1_ss) in the eco1 views, pastelle_sa_lp_ss in the lp views)
+# and becomes the output's, which at the release is the same name. A file that names the old cell anywhere else,
 # or named the new cell before the replacements, fails as well.
 #
 # The GDS is renamed record by record rather than read and written again by

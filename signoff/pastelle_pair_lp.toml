@@ -59,7 +59,7 @@ reason = "each reset goes straight to its instance's reset pin, behind which the
 # three points 6 um apart along each strap (flow/pair/bumps.tcl prints these
 # lists)
 [power]
-macro_mw.pastelle_sa = 53.1   # the block's own sign-off power in its workload (run 015)
+macro_mw.pastelle_sa = 32.6   # the lp block's own sign-off power in its workload (run 034)
 sources.VDD = [
     ["M9", 11.400, 9.552], ["M9", 11.400, 15.552], ["M9", 11.400, 21.552], ["M9", 16.600, 9.552],
     ["M9", 16.600, 15.552], ["M9", 16.600, 21.552], ["M9", 21.800, 9.552], ["M9", 21.800, 15.552],

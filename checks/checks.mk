@@ -10,7 +10,7 @@ MODEL_FILES := models/fakeram_256x128.v models/fakeram7_64x256.v models/fakeregf
 .PHONY: check-reset-x check-assertions check-row-reset check-activity check-targets check-targets-floorplan ci ci-early signoff signoff-block signoff-pair signoff-checks \
   check-scan-shift check-scan-shift-bad check-vt-share check-clock-figures check-view-timing check-layout check-handoff-timing check-handoff-timing-bad \
   check-handoff-repeat \
-  ci-signoff-block ci-mutants-block ci-signoff-pair ci-coverage-pair ci-lane-block ci-lane-pair-bench ci-lane-pair-coverage ci-lane-flow \
+  ci-signoff-block ci-mutants-block ci-signoff-pair ci-coverage-pair ci-flow-lp ci-lane-block ci-lane-pair-bench ci-lane-pair-coverage ci-lane-flow \
   signoff-block-run signoff-pair-run signoff-inputs signoff-checks-beside check-handoff-release check-handoff-grade check-handoff-grade-bad check-pair-grade check-pair-grade-bad \
   check-handoff-lef-eco1 check-handoff-lef-lp
 
@@ -441,7 +441,7 @@ CI_BLOCK_CHECKS_1067 := lock,design,bench,coverage
 CI_BLOCK_CHECKS_1200 := lock,design,bench
 CI_BLOCK_CHECKS := $(if $(REVISION),lock$(comma)design$(comma)bench,$(CI_BLOCK_CHECKS_$(GRADE)))
 
-ci-signoff-block: $(if $(REVISION),eco1-rtl)
+ci-signoff-block: $(if $(REVISION),$(REVISION)-rtl)
 	$(PIN) signoff run signoff/$(DESIGN).toml --only $(CI_BLOCK_CHECKS) -j $(THREADS) --out $(CI_OUT)/$(DESIGN)
 
 ci-mutants-block:
@@ -468,6 +468,14 @@ ci-early: $(basename $(EARLY_DEF)).odb views pair-abstract pair-synth
 %-at-1200-eco1:
 	$(MAKE) --no-print-directory GRADE=1200 REVISION=eco1 $*
 
+%-at-lp:
+	$(MAKE) --no-print-directory REVISION=lp $*
+
+# Revision lp through global placement and its spare cells, with the early
+# check on that database
+ci-flow-lp: check-lp-revision $(BUILD)/4_spares.odb
+	$(PIN) signoff run signoff/$(DESIGN).toml --early $(BUILD)/4_spares.def -j $(THREADS) --out $(CI_OUT)/$(DESIGN).early
+
 # One lane: its steps in order, each timed, stopping at the first failure.
 # A step runs serially, because the pair's abstract reads the block's
 # database without depending on it.
@@ -484,9 +492,13 @@ ci_lane = @for step in $(1); do \
 # lock, design and bench (the bench at 0.8333 ns), its flow with the target
 # check, and the early checks of both its levels. Revision eco1 adds the
 # lock, design and bench of both its blocks, its activity and directed
-# preload checks at both grades, and the RTL proof of its netlist.
+# preload checks at both grades, and the RTL proof of its netlist. Revision
+# lp adds the lock, design and bench of its block, its activity and
+# defined-read checks, its flow through global placement with the early
+# check, and the RTL proof of its netlist.
 ci-lane-block:
-	$(call ci_lane,ci-mutants-block ci-signoff-block ci-signoff-block-at-1200 ci-signoff-block-at-eco1 ci-signoff-block-at-1200-eco1,0,5)
+	$(call ci_lane,ci-mutants-block ci-signoff-block ci-signoff-block-at-1200 ci-signoff-block-at-eco1 ci-signoff-block-at-1200-eco1 \
+	  ci-signoff-block-at-lp check-activity-lp-at-lp check-defined-reads-lp-at-lp ci-flow-lp-at-lp,0,5)
 
 ci-lane-pair-bench:
 	$(call ci_lane,ci-signoff-pair,5,8)
@@ -497,7 +509,7 @@ ci-lane-pair-coverage:
 ci-lane-flow:
 	$(call ci_lane,ci-flow check-targets check-reset-x check-assertions check-row-reset check-activity equiv ci-early \
 	  ci-flow-at-1200 check-targets-at-1200 ci-early-at-1200 \
-	  check-activity-eco1-at-eco1 check-preload-eco1-at-eco1 check-preload-eco1-at-1200-eco1 equiv-synth-at-eco1,11,15)
+	  check-activity-eco1-at-eco1 check-preload-eco1-at-eco1 check-preload-eco1-at-1200-eco1 equiv-synth-at-eco1 equiv-synth-at-lp,11,15)
 
 CI_LANES := ci-lane-block ci-lane-pair-bench ci-lane-pair-coverage ci-lane-flow
 
@@ -556,51 +568,62 @@ signoff-checks: signoff-inputs
 signoff-checks-beside:
 	$(MAKE) -k $(SIGNOFF_CHECKS)
 
-# Both grades and both revisions. The patched RTL copy of eco1 is made once,
-# since both grades read it. The release layouts and hand-off files of
-# the two grades are built side by side, each on its share of the cores,
-# then those of revision eco1, which start from the release databases. The
-# sign-off command then runs in two lanes side by side, one a grade, each
-# level in turn on two fifths of the cores (the block before its pair, since
-# the pair reads the block's report), while the project's checks of each
-# grade and revision run on the rest. The hand-off repeat checks come last.
+# Both grades and all three revisions. The patched RTL copies of eco1 and lp
+# are made once. The release layouts and hand-off files of the two grades
+# are built side by side, each on its share of the cores, then those of
+# revision eco1, which start from the release databases, and then those of
+# lp on the first share. The sign-off command then runs in three lanes side
+# by side: one a grade with both its revisions, each level in turn (the
+# block before its pair, since the pair reads the block's report), and one
+# for lp's block and pair. The project's checks of each grade and revision
+# run on the remaining cores. The hand-off repeat checks come last.
 SIGNOFF_CPUS_A := $(call CI_LANE_CPUS,0,8)
 SIGNOFF_CPUS_B := $(call CI_LANE_CPUS,8,15)
 SIGNOFF_THREADS_A := $(call CI_LANE_THREADS,0,8)
 SIGNOFF_THREADS_B := $(call CI_LANE_THREADS,8,15)
-SIGNOFF_CPUS_RUN_A := $(call CI_LANE_CPUS,0,6)
-SIGNOFF_CPUS_RUN_B := $(call CI_LANE_CPUS,6,12)
-SIGNOFF_CPUS_CHECKS := $(call CI_LANE_CPUS,12,15)
-SIGNOFF_THREADS_RUN := $(call CI_LANE_THREADS,0,6)
-SIGNOFF_THREADS_CHECKS := $(call CI_LANE_THREADS,12,15)
+SIGNOFF_CPUS_RUN_A := $(call CI_LANE_CPUS,0,5)
+SIGNOFF_CPUS_RUN_B := $(call CI_LANE_CPUS,5,10)
+SIGNOFF_CPUS_RUN_C := $(call CI_LANE_CPUS,10,13)
+SIGNOFF_CPUS_CHECKS := $(call CI_LANE_CPUS,13,15)
+SIGNOFF_THREADS_RUN := $(call CI_LANE_THREADS,0,5)
+SIGNOFF_THREADS_RUN_C := $(call CI_LANE_THREADS,10,13)
+SIGNOFF_THREADS_CHECKS := $(call CI_LANE_THREADS,13,15)
 signoff_part = $(MAKE) --no-print-directory GRADE=$(1) REVISION=$(5) $(2) CPUS=$(3) THREADS=$(4) > build/signoff-$(1)$(5)-$(2).log 2>&1; \
 	  status=$$?; cat build/signoff-$(1)$(5)-$(2).log; \
 	  echo "make signoff: $(2) at grade $(1)$$( [ -n "$(5)" ] && echo " revision $(5)") $$( [ $$status -eq 0 ] && echo passed || echo FAILED) at $$(date +%T)"; exit $$status
 
-# One lane of sign-off runs at grade $(1), each level of both revisions
+# One lane of sign-off runs at grade $(1), each level of the release and eco1
 signoff_lane = for part in "signoff-block-run" "signoff-block-run eco1" "signoff-pair-run" "signoff-pair-run eco1"; do \
 	    set -- $$part; ( $(call signoff_part,$(1),$$1,$(2),$(SIGNOFF_THREADS_RUN),$$2) ) || status=1; \
+	  done; exit $$status
+
+# The lane of revision lp: its block, then its pair
+signoff_lane_lp = for part in signoff-block-run signoff-pair-run; do \
+	    ( $(call signoff_part,1067,$$part,$(SIGNOFF_CPUS_RUN_C),$(SIGNOFF_THREADS_RUN_C),lp) ) || status=1; \
 	  done; exit $$status
 
 signoff:
 	@mkdir -p build
 	@status=0; start=$$(date +%s); echo "make signoff: started at $$(date +%T)"; \
-	  $(MAKE) --no-print-directory eco1-rtl > build/signoff-eco1-rtl.log 2>&1 || { cat build/signoff-eco1-rtl.log; status=1; }; \
+	  $(MAKE) --no-print-directory eco1-rtl lp-rtl > build/signoff-rtl.log 2>&1 || { cat build/signoff-rtl.log; status=1; }; \
 	  for revision in "" eco1; do \
 	    ( $(call signoff_part,1067,signoff-inputs,$(SIGNOFF_CPUS_A),$(SIGNOFF_THREADS_A),$$revision) ) & first=$$!; \
 	    ( $(call signoff_part,1200,signoff-inputs,$(SIGNOFF_CPUS_B),$(SIGNOFF_THREADS_B),$$revision) ) & second=$$!; \
 	    wait $$first || status=1; wait $$second || status=1; \
 	  done; \
-	  ( status=0; for grade in $(GRADES); do for revision in "" eco1; do \
-	      ( $(call signoff_part,$$grade,signoff-checks-beside,$(SIGNOFF_CPUS_CHECKS),$(SIGNOFF_THREADS_CHECKS),$$revision) ) || status=1; \
-	    done; done; exit $$status ) & checks=$$!; \
+	  ( $(call signoff_part,1067,signoff-inputs,$(SIGNOFF_CPUS_A),$(SIGNOFF_THREADS_A),lp) ) || status=1; \
+	  ( status=0; for part in "1067" "1067 eco1" "1200" "1200 eco1" "1067 lp"; do \
+	      set -- $$part; ( $(call signoff_part,$$1,signoff-checks-beside,$(SIGNOFF_CPUS_CHECKS),$(SIGNOFF_THREADS_CHECKS),$$2) ) || status=1; \
+	    done; exit $$status ) & checks=$$!; \
 	  ( status=0; $(call signoff_lane,1067,$(SIGNOFF_CPUS_RUN_A)) ) & lane_a=$$!; \
 	  ( status=0; $(call signoff_lane,1200,$(SIGNOFF_CPUS_RUN_B)) ) & lane_b=$$!; \
-	  wait $$lane_a || status=1; wait $$lane_b || status=1; wait $$checks || status=1; \
+	  ( status=0; $(call signoff_lane_lp) ) & lane_c=$$!; \
+	  wait $$lane_a || status=1; wait $$lane_b || status=1; wait $$lane_c || status=1; wait $$checks || status=1; \
 	  for revision in "" eco1; do \
 	    ( $(call signoff_part,1067,check-handoff-repeat,$(SIGNOFF_CPUS_A),$(SIGNOFF_THREADS_A),$$revision) ) & first=$$!; \
 	    ( $(call signoff_part,1200,check-handoff-repeat,$(SIGNOFF_CPUS_B),$(SIGNOFF_THREADS_B),$$revision) ) & second=$$!; \
 	    wait $$first || status=1; wait $$second || status=1; \
 	  done; \
+	  ( $(call signoff_part,1067,check-handoff-repeat,$(SIGNOFF_CPUS_A),$(SIGNOFF_THREADS_A),lp) ) || status=1; \
 	  echo "make signoff: $$(( $$(date +%s) - start )) s, $$( [ $$status -eq 0 ] && echo 'every part passed' || echo 'FAILED')"; \
 	  exit $$status

@@ -43,6 +43,7 @@ INPUT_PINS = {
     "ren_in", "wen_in", "raddr_in", "waddr_in", "wdata_in", "wmask_in",
 }
 MACRO_CLOCK_PINS = {"clk", "rclk", "wclk"}
+SPARE = re.compile(r"spare_[0-9]+_[0-9]+_")
 MACRO_ENABLES = {"clk": "ce_in", "rclk": "ren_in", "wclk": "wen_in"}
 PHYSICAL_CELLS = ("TAPCELL", "FILLER", "DECAP", "TIEHI", "TIELO")
 
@@ -64,6 +65,11 @@ def base_cell(cell):
 
 def is_standard_cell(cell):
     return "_ASAP7_75t_" in cell
+
+
+def is_spare(name):
+    """A spare cell of revision lp: inputs tied, outputs open, clock pin tied off."""
+    return SPARE.match(name) is not None
 
 
 def is_flop(cell):
@@ -603,6 +609,8 @@ def breakdown(arguments):
     tree_cells = set()
     source_of = {}
     for instance, (cell, pins) in instances.items():
+        if is_spare(instance):
+            continue
         if is_flop(cell):
             clock_pins = ["CLK"]
         elif is_gate(cell):
@@ -700,7 +708,11 @@ def breakdown(arguments):
     for name, cell in cells.items():
         if name in macros:
             continue
-        if name in tree_cells:
+        if is_spare(name) and is_flop(cell):
+            group = "spare flops"
+        elif is_spare(name):
+            group = "spare gates and ties"
+        elif name in tree_cells:
             group = "clock tree buffers and inverters"
         elif is_gate(cell):
             group = "clock gates (ICG)"
@@ -721,9 +733,10 @@ def breakdown(arguments):
     # The report's clock, sequential, combinational and macro groups
     groups = {
         "clock_power_mw": ["clock tree buffers and inverters", "clock gates (ICG)"],
-        "sequential_power_mw": ["flops"],
+        "sequential_power_mw": ["flops", "spare flops"],
         "combinational_power_mw": ["other combinational logic", "MAC array datapath (u_mlp.u_mac_array)",
-                                   "port buffers", "hold buffers", "tie, tap, fill and decap cells"],
+                                   "port buffers", "hold buffers", "tie, tap, fill and decap cells",
+                                   "spare gates and ties"],
         "macro_power_mw": [f"macro {name}" for name in macros],
     }
     for figure, members in groups.items():

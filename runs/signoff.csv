@@ -131,3 +131,21 @@ pastelle_sa_eco1,setup_slack_ns,0.042931
 pastelle_sa_eco1,synth_cells,39897
 pastelle_sa_eco1,timed_endpoints,60959
 pastelle_sa_eco1,wire_length_um,470389
+pastelle_sa_lp,bench_centroid_cycles,2856
+pastelle_sa_lp,bench_cycles,30424
+pastelle_sa_lp,bench_mac_columns,32
+pastelle_sa_lp,bench_tile_load_cycles,705
+pastelle_sa_lp,cell_area_um2,9022.66
+pastelle_sa_lp,centroid_cycles_at_32_columns,2856
+pastelle_sa_lp,core_area_um2,30104.3
+pastelle_sa_lp,die_area_um2,30958.7
+pastelle_sa_lp,excepted_endpoints,1176
+pastelle_sa_lp,exceptions,12
+pastelle_sa_lp,hold_slack_ns,0.010065
+pastelle_sa_lp,max_delays_ns,0.9375
+pastelle_sa_lp,period_ns,0.9375
+pastelle_sa_lp,power_mw,32.6158
+pastelle_sa_lp,setup_slack_ns,0.023362
+pastelle_sa_lp,synth_cells,39986
+pastelle_sa_lp,timed_endpoints,60975
+pastelle_sa_lp,wire_length_um,470771

@@ -382,3 +382,71 @@ runs and records 031 and 032 the release runs.
        the eco1 RTL.
      - ``make REVISION=eco1 check-activity-eco1`` in CI and in ``make
        signoff``, and its run on release 1.1's RTL, which must fail on 216.
+
+Power recovery, revision lp (release 1.3)
+-----------------------------------------
+
+The plan's section on revision lp was given with the requirements, the
+earlier plan and the project as released to one reviewer who had no part in
+it, who worked through ordinary operation, limits and mode changes, and the
+budgets from the specification, the integration notes, the run records and
+the memory views. The plan was then fixed as below. Record 033 gives the
+power of the eco1 block before any change, and record 034 the lp runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - P1
+     - The plan took the seven SRAMs as a fixed 14 mW and set 47.8 mW, which
+       left 5.3 mW to take from logic. Sign-off puts 38.1 mW in the
+       memories, 22.9 mW of it clock-pin energy on the free-running clock,
+       and only 15.0 mW in logic and clock, most of whose flops are already
+       behind gates.
+     - high
+     - Each SRAM wrapper gets a clock gate enabled by the macro's own enable
+       (one per port of the index RF), worth about 20 mW on the views. The
+       goal is 42.5 mW, 20 % below 53.1.
+     - The breakdown of record 033 before any change, sign-off power of
+       ``pastelle_sa_lp`` against the locked goal, and ``make REVISION=lp
+       check-activity-lp``, which fails on a copy with a memory gate held
+       open.
+   * - P2
+     - A gate enabled only by a register's load condition blocks that
+       register's synchronous reset.
+     - medium
+     - The synchronized reset goes into every new enable, or the register
+       stays ungated. Revision lp adds no logic gate, because the memory
+       gates alone take the block well under the goal (record 034). The
+       memory gates clock only the macros, which have no reset.
+     - Mid-traffic reset runs of the block bench, ``check-reset-x`` and
+       ``check-row-reset`` on the lp RTL.
+   * - P3
+     - With ideal clocks at placement an enable looks 40 to 80 ps better
+       than after the tree, since a gate sees the edge before its leaves.
+     - medium
+     - At placement each memory gate's enable meets with 100 ps held back,
+       and it is judged again after the tree with propagated clocks.
+     - ``make REVISION=lp check-gates-lp``, with the table of gates at
+       placement, after the tree and on the final block in record 034, and
+       sign-off slack.
+   * - P4
+     - lp adds a block and a pair that follows it, so ``make signoff`` with
+       ten levels in the two lanes of run 032 would take about 4.7 h.
+     - medium
+     - lp gets a lane of its own, and the run's time and memory peak are
+       measured for ten levels.
+     - The release 1.3 ``make signoff`` record.
+   * - P5
+     - The spare group named MUX2, which the loaded libraries lack, and the
+       recovery step moved cells to a higher Vt than the flow loads.
+     - low
+     - The group uses AO22 in place of a mux. Recovery moves SLVT cells back
+       to LVT only, and no RVT cell is used.
+     - ``make REVISION=lp check-spares-lp`` and ``check-vt-share`` on
+       ``pastelle_sa_lp``.

@@ -40,7 +40,9 @@ grades is checked.
 
 Each grade also comes in revision eco1 (release 1.2), whose hand-off is in
 ``build/handoff_eco1/`` or ``build/handoff_1200_eco1/`` under the same cell
-name, with the release's LEF (section "Revision eco1").
+name, with the release's LEF (section "Revision eco1"). The 1.067 GHz grade
+also comes in revision lp (release 1.3), built for power, in
+``build/handoff_lp/`` (section "Revision lp").
 
 Outline and abutment
 --------------------
@@ -440,6 +442,64 @@ eco1 sign-off runs of record 030, which the release runs 031 and 032
 repeat from a clean checkout. The pairs of eco1 are built on the eco1
 blocks, and their flat timing across the shared edge passes at each grade's
 period with 30 ps of skew either way.
+
+Revision lp (release 1.3)
+-------------------------
+
+Revision lp is the 1.067 GHz block built again for power, with the eco1
+function, and is a drop-in replacement for ``pastelle_sa`` of release 1.1
+and eco1. Its hand-off keeps the cell name, the LEF's size, symmetry and
+pins (names, layers, shapes and order, ``make REVISION=lp
+check-handoff-lef-lp``), the SRAMs, scan chains, clock structure and every
+timing budget, and its Liberty views give ``clk`` 937.5 ps as minimum
+period at SS, TT and FF. ``make REVISION=lp handoff RUN=NNN`` writes it into
+``build/handoff_lp/`` with a ``revision lp`` line in the manifest. The
+ports behave exactly as in eco1: the same beats give the same results and
+status in the same cycles.
+
+Inside, each SRAM macro's clock passes a clock gate that opens only in the
+cycles that access the macro, the RTL's out-of-range reads give defined
+values, 69 groups of spare cells (NAND2, NOR2, inverter, buffer, AOI22,
+OAI22, AO22 and a scan flop, inputs tied low) lie on a grid with every
+cell within 20 um of one for later metal-only changes, and SLVT cells with
+slack went back to LVT after routing. The spare flops are in no chain and
+their clock pin is tied off.
+
+By component, in the workload at TT (mW):
+
+=====================================  ==============  ==============
+component                              eco1 (run 032)  lp (run 034)
+=====================================  ==============  ==============
+memory clock pins                      22.94           2.60
+memory signal pins and leakage         1.20            1.19
+memory, assumed 2 mW each              14.00           14.00
+clock tree and gates                   3.43            3.48
+flops                                  7.43            7.33
+logic, hold and port buffers           4.09            4.02
+total                                  53.09           32.62
+=====================================  ==============  ==============
+
+The first three rows, and so the total, rest on the memory views: their
+clock-pin energy of 1.345 pJ an edge, which the gates save on every edge
+without an access, and the 2 mW assumed for each memory, which nothing in
+the block changes. A compiled SRAM that gates its own clock would show a
+smaller saving. The logic figures come from the block's own cells. Sixteen
+lp instances draw about 522 mW where eco1 draws about 850 mW.
+
+===========================  ================  ================
+figure                       eco1 (run 032)    lp (run 034)
+===========================  ================  ================
+setup at SS                  +42.9 ps          +23.4 ps
+hold at FF                   +8.3 ps           +10.1 ps
+placed cells                 47,412            48,028
+power in the workload        53.1 mW           32.6 mW
+static drop in the block     0.86%             0.29%
+SLVT share                   7.7%              2.0%
+===========================  ================  ================
+
+The lp pair, ``pastelle_pair_lp``, draws the lp block's 32.6 mW for each
+instance, and its flat timing across the shared edge passes at 937.5 ps
+with 30 ps of skew either way (hold +58.3 ps at FF).
 
 Hand-off constraints
 --------------------

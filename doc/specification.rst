@@ -95,6 +95,103 @@ revision on top of the grade's release build. The hand-off keeps the grade's
 cell name, ``pastelle_sa`` or ``pastelle_sa_1200``. Section "Memory and
 accumulator activity" gives the preload rule of both revisions.
 
+Revision lp
+-----------
+
+Revision lp (release 1.3) is the 1.067 GHz block built again for power, with
+the eco1 function. The seven memory views charge 1.345 pJ on every clock edge
+whatever their chip enable, which made 22.9 mW of the eco1 block's 53.1 mW
+(record 033), so each macro's clock now passes a clock gate that opens only
+in the cycles that access it. The block is synthesized, placed, clocked and
+routed anew in the same outline, with the same pins, memories, chains, clock
+structure and limits, and its goal is at most 42.5 mW in the workload at TT.
+The hand-off cell stays ``pastelle_sa``, a drop-in replacement for release
+1.1's. The RTL is a copy of ``rtl/`` in ``build/lp/rtl/`` with
+``eco/preload.patch`` and the patches in ``lp/`` applied by make.
+
+======================  =====  ===================================  ============================
+name                    level  design file                          build folder
+======================  =====  ===================================  ============================
+``pastelle_sa_lp``      block  ``designs/pastelle_sa_lp.json``      ``build/pastelle_sa_lp/``
+``pastelle_pair_lp``    pair   ``designs/pastelle_pair_lp.json``    ``build/pastelle_pair_lp/``
+======================  =====  ===================================  ============================
+
+Memory clock gates
+~~~~~~~~~~~~~~~~~~
+
+Each SRAM wrapper has a ``pastelle_clock_gate`` in front of its macro's clock
+pin, enabled by the signal that drives the macro's enable today, so the macro
+sees exactly the edges on which it is accessed. The index register file has
+one gate per port. The gates' test enable is ``scan_en`` or ``test_mode``, as
+for every other gate, so in scan shift and test mode the macros are clocked on
+every edge as before.
+
+===========================  =================================================  ====================================
+memory                       gate                                               enable
+===========================  =================================================  ====================================
+coordinate RAM               ``u_coord_mem.u_ram.u_clock_gate``                 tile write, gather or query read
+feature RAM, bank 0 and 1    ``u_feature_mem.g_bank[b].u_ram.u_clock_gate``     bank write or granted read
+weight RAM, scale 0 to 2     ``u_mlp.g_weights[s].u_weights.u_clock_gate``      write, MAC read or preload read
+index RF, write port         ``u_index_mem.u_ram.u_write_clock_gate``           ``write``
+index RF, read port          ``u_index_mem.u_ram.u_read_clock_gate``            ``read``
+===========================  =================================================  ====================================
+
+The enables are the decoded signals that reach the macros' enable pins, and
+they now also have to arrive before the gate's clock. The tree builder puts a
+gate's clock pin one level above the registers and drives the macro through
+a buffer of its own, so the gate sees the edge about 100 ps before the
+registers that launch its enable, and its macro about 10 ps either side of
+them. At placement, with ideal clocks, every enable must therefore meet with
+100 ps held back (``memory_gate_margin``), and after the tree it is timed as
+built. ``make REVISION=lp check-gates-lp`` reports both, with each macro's
+clock arrival and its skew and hold against the launching registers.
+
+The idle rule of section "Memory and accumulator activity" holds for the
+gates as well: in idle cycles no memory clock pulses, and in every other
+cycle a memory clock pulses exactly when its enable is high.
+
+Defined reads
+~~~~~~~~~~~~~
+
+Thirteen reads of the release RTL index past the end of an array (a 2-bit
+scale index into three scales, a 1-bit pass index into one pass, the 5-bit
+layer-1 row into 19 inputs, and the pool's result beats past the third
+scale). Their value there is x, which each synthesis filled anew, so a
+metal-only change copied about 840 unrelated cells (record 030). In lp each
+such read gives 0 out of range, or takes its index modulo the pass count.
+No in-range value changes.
+
+Spare cells
+~~~~~~~~~~~
+
+The block carries spare cells for metal-only changes: groups of a NAND2,
+NOR2, inverter, buffer, AOI22, OAI22, AO22 and a scan flop, all LVT, with a
+tie-low cell, in one row 4.2 um wide. We lay a grid of 7 columns and 14 rows
+over the 122.256 x 246.240 um core, a pitch of 17.465 x 17.589 um, and put one
+group at the legal row position nearest the centre of each grid cell that is
+at least a fifth rows. In a cell full of rows every point is then within
+(17.465 + 17.589) / 2 = 17.5 um (Manhattan) of its group, and near the
+memories a neighbour's group serves the rows. Sampled every 0.5 um along every
+row, the largest distance is 19.25 um, so every standard cell must have a
+group within 20 um of its centre. The memories and their halos leave 69 of
+the 98 grid cells with a group, 552 cells or about 1.2 % of the block.
+
+Every input of a spare cell is tied low and every output is left open. The
+gates and ties are fixed and ``dont_touch``. The spare flops are fixed but not
+``dont_touch``, because the tree builder stops on a ``dont_touch`` flop. Their
+clock, data, scan input and scan enable are tied, so they are in no chain and
+no clock figure counts them.
+
+Power recovery
+~~~~~~~~~~~~~~
+
+After routing, every SLVT cell whose own setup slack at SS, with the
+sign-off uncertainty, is at least 30 ps goes back to LVT, and a swap is taken
+back where that slack falls under 20 ps. The LVT cell has the same footprint
+and pins, so no wire changes. No cell is downsized. The functional ECO then
+repairs setup under 20 ps, since the scan-shift hold repair runs in
+between. No RVT cell is used.
+
 Units and data flow
 -------------------
 

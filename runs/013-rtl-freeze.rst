@@ -87,3 +87,23 @@ level and the MLP (their wiring) and the parameter registers (the restart on
 a parameter half row of the held scale, and the hold in a cycle that writes
 its RAM), and keeps the names that the locked activity checks bind. Records
 030, 031 and 032 give the ECO and its sign-off.
+
+**Revision lp (release 1.3).** The 1.067 GHz block is built again for power
+from a copy of ``rtl/`` in ``build/lp/rtl/``, with ``eco/preload.patch`` and
+two patches of its own applied by make, each opening with its reason.
+``rtl/`` stays release 1.1's and locked.
+
+================================  =============================================  ========================================
+patch                             change                                         reason
+================================  =============================================  ========================================
+``lp/memory_clock_gates.patch``   a clock gate in front of each SRAM macro's     the views charge every clock edge,
+                                  clock pin, enabled by its chip enable (one     22.9 mW of the eco1 block's 53.1 mW
+                                  per port of the index RF); ``test_enable``     (record 033)
+                                  into the memory units
+``lp/defined_reads.patch``        13 reads past the end of an array give 0, or   each synthesis filled their x anew,
+                                  take their pass index modulo the pass count    so an ECO copied about 840 cells
+                                                                                 (record 030)
+================================  =============================================  ========================================
+
+Neither changes a name that the locked activity checks bind, nor a cycle at
+the ports.

@@ -36,6 +36,7 @@ run    record      stage       setup WNS   TNS       hold WNS  overflow  markers
 032    `032`_      sign-off    +35.5 ps    0         +7.3 ps   0         0        18,211 um² (60%)
 032    `032`_      sign-off    +42.9 ps    0         +8.3 ps   0         0        18,107 um² (60%)
 032    `032`_      sign-off    +35.5 ps    0         +7.4 ps   0         0        18,215 um² (61%)
+034    `034`_      sign-off    +23.4 ps    0         +10.1 ps  0         0        18,186 um² (60%)
 =====  ==========  ==========  ==========  ========  ========  ========  =======  ================
 
 Run 001 gives synthesis's own timing with ideal clocks. Run 003 stitched the
@@ -77,6 +78,13 @@ stopped. Run 032 is the whole release run of the same commit, nothing
 stopped, with rows for the 1.067 GHz and 1.2 GHz release blocks and then
 their eco1 blocks; every figure repeats runs 029 and 031.
 
+Record `033`_ splits the power of the eco1 block of run 032 by unit and
+cell class before revision lp. Run 034 is revision lp, ``pastelle_sa_lp``:
+the eco1 function laid out anew with gated memory clocks, defined
+out-of-range reads, spare cells and the recovery step, at 32.6 mW against
+eco1's 53.1 mW. Its record also gives the trial layout and the three runs
+that failed before it.
+
 The pair's runs build ``pastelle_pair`` on the block's latest run. Edge slack
 is the worst over every path from ``u_west`` into ``u_east`` in the flat run,
 with 30 ps of skew either way, and the drop is sign-off's, for the chip grid.
@@ -89,7 +97,8 @@ a block, with the abstract's opening over ``ring_rst_n`` narrowed. Run 029
 rebuilt both pairs in release 1.1 (first row 1.067 GHz, second 1.2 GHz).
 Run 032 rebuilt all four pairs in release 1.2: the release pairs of both
 grades, then ``pastelle_pair_eco1`` and ``pastelle_pair_1200_eco1`` on the
-eco1 blocks.
+eco1 blocks. Run 034 is ``pastelle_pair_lp`` on run 034's lp block, at
+32.6 mW a block.
 
 =====  ==========  ==========  ==========  ============  ============  =======
 run    record      block run   edge setup  edge hold FF  drop VSS      markers
@@ -107,6 +116,7 @@ run    record      block run   edge setup  edge hold FF  drop VSS      markers
 032    `032`_      032         +356.6 ps   +57.9 ps      1.50%         0
 032    `032`_      032         +413.7 ps   +54.1 ps      1.38%         0
 032    `032`_      032         +356.6 ps   +58.2 ps      1.50%         0
+034    `034`_      034         +433.4 ps   +58.3 ps      0.85%         0
 =====  ==========  ==========  ==========  ============  ============  =======
 
 .. _001: 001-first-synthesis.rst
@@ -130,5 +140,7 @@ run    record      block run   edge setup  edge hold FF  drop VSS      markers
 .. _030: 030-eco1.rst
 .. _031: 031-release-1.2.rst
 .. _032: 032-release-1.2-signoff.rst
+.. _033: 033-power-breakdown.rst
+.. _034: 034-lp.rst
 .. _010: 010-pair-layout.rst
 .. _011: 011-pair-flat-timing.rst

@@ -59,6 +59,21 @@ pastelle_pair_eco1,setup_slack_ns,-0.12401
 pastelle_pair_eco1,synth_cells,2
 pastelle_pair_eco1,timed_endpoints,1280
 pastelle_pair_eco1,wire_length_um,639.691
+pastelle_pair_lp,bench_cycles,48522
+pastelle_pair_lp,bench_mac_columns,32
+pastelle_pair_lp,cell_area_um2,1.3122
+pastelle_pair_lp,core_area_um2,940.585
+pastelle_pair_lp,die_area_um2,63059.5
+pastelle_pair_lp,excepted_endpoints,8
+pastelle_pair_lp,exceptions,4
+pastelle_pair_lp,hold_slack_ns,-0.219965
+pastelle_pair_lp,max_delays_ns,0.9375
+pastelle_pair_lp,period_ns,0.9375
+pastelle_pair_lp,power_mw,65.2207
+pastelle_pair_lp,setup_slack_ns,-0.139424
+pastelle_pair_lp,synth_cells,2
+pastelle_pair_lp,timed_endpoints,1280
+pastelle_pair_lp,wire_length_um,639.355
 pastelle_sa,bench_centroid_cycles,2856
 pastelle_sa,bench_cycles,30424
 pastelle_sa,bench_mac_columns,32

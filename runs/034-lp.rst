@@ -279,7 +279,10 @@ CI
 empty build folder and empty HOME, run on 7 of the 15 cores beside the
 pair's sign-off, in 1,594 s. Its lp steps took 73 s (lock, design and
 bench), 20 s (activity), 55 s (defined reads), 332 s (flow through the
-spare cells with the early check) and 31 s (proof of the netlist).
+spare cells with the early check) and 31 s (proof of the netlist). On all
+15 cores, ``.ci/run`` passed on a fresh clone of ``1472cf3`` with an empty
+build folder and empty HOME in 1,002 s, its lp steps taking 63, 15, 38, 194
+and 27 s.
 
 Not run or open
 ---------------

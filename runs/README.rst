@@ -37,6 +37,11 @@ run    record      stage       setup WNS   TNS       hold WNS  overflow  markers
 032    `032`_      sign-off    +42.9 ps    0         +8.3 ps   0         0        18,107 um² (60%)
 032    `032`_      sign-off    +35.5 ps    0         +7.4 ps   0         0        18,215 um² (61%)
 034    `034`_      sign-off    +23.4 ps    0         +10.1 ps  0         0        18,186 um² (60%)
+035    `035`_      sign-off    +43.0 ps    0         +8.3 ps   0         0        18,104 um² (60%)
+035    `035`_      sign-off    +35.5 ps    0         +7.3 ps   0         0        18,211 um² (60%)
+035    `035`_      sign-off    +42.9 ps    0         +8.3 ps   0         0        18,107 um² (60%)
+035    `035`_      sign-off    +35.5 ps    0         +7.4 ps   0         0        18,215 um² (61%)
+035    `035`_      sign-off    +23.4 ps    0         +10.1 ps  0         0        18,186 um² (60%)
 =====  ==========  ==========  ==========  ========  ========  ========  =======  ================
 
 Run 001 gives synthesis's own timing with ideal clocks. Run 003 stitched the
@@ -83,7 +88,10 @@ cell class before revision lp. Run 034 is revision lp, ``pastelle_sa_lp``:
 the eco1 function laid out anew with gated memory clocks, defined
 out-of-range reads, spare cells and the recovery step, at 32.6 mW against
 eco1's 53.1 mW. Its record also gives the trial layout and the three runs
-that failed before it.
+that failed before it. Run 035 is release 1.3: ``make signoff`` from a
+clean checkout of commit ``8338a71``, which built all ten levels again, with
+rows for the release blocks of both grades, their eco1 blocks and the lp
+block; every figure repeats runs 032 and 034.
 
 The pair's runs build ``pastelle_pair`` on the block's latest run. Edge slack
 is the worst over every path from ``u_west`` into ``u_east`` in the flat run,
@@ -98,7 +106,8 @@ rebuilt both pairs in release 1.1 (first row 1.067 GHz, second 1.2 GHz).
 Run 032 rebuilt all four pairs in release 1.2: the release pairs of both
 grades, then ``pastelle_pair_eco1`` and ``pastelle_pair_1200_eco1`` on the
 eco1 blocks. Run 034 is ``pastelle_pair_lp`` on run 034's lp block, at
-32.6 mW a block.
+32.6 mW a block. Run 035 rebuilt all five pairs in release 1.3, in the
+order of run 032 and then the lp pair.
 
 =====  ==========  ==========  ==========  ============  ============  =======
 run    record      block run   edge setup  edge hold FF  drop VSS      markers
@@ -117,6 +126,11 @@ run    record      block run   edge setup  edge hold FF  drop VSS      markers
 032    `032`_      032         +413.7 ps   +54.1 ps      1.38%         0
 032    `032`_      032         +356.6 ps   +58.2 ps      1.50%         0
 034    `034`_      034         +433.4 ps   +58.3 ps      0.85%         0
+035    `035`_      035         +409.5 ps   +54.4 ps      1.38%         0
+035    `035`_      035         +356.6 ps   +57.9 ps      1.50%         0
+035    `035`_      035         +413.7 ps   +54.1 ps      1.38%         0
+035    `035`_      035         +356.6 ps   +58.2 ps      1.50%         0
+035    `035`_      035         +433.4 ps   +58.3 ps      0.85%         0
 =====  ==========  ==========  ==========  ============  ============  =======
 
 .. _001: 001-first-synthesis.rst
@@ -142,5 +156,6 @@ run    record      block run   edge setup  edge hold FF  drop VSS      markers
 .. _032: 032-release-1.2-signoff.rst
 .. _033: 033-power-breakdown.rst
 .. _034: 034-lp.rst
+.. _035: 035-release-1.3.rst
 .. _010: 010-pair-layout.rst
 .. _011: 011-pair-flat-timing.rst

@@ -170,6 +170,14 @@ for line, compared with ``diff`` on the manifests of both runs; that of lp
 equals run 034's. Each manifest names run 035 and commit ``8338a71`` as
 clean.
 
+CI
+--
+
+``.ci/run`` ran on a fresh clone of ``5e358bb`` (this record's commit,
+records and documents after ``8338a71``) after the sign-off run, with an
+empty build folder and an empty HOME, on the otherwise idle machine: every
+step passed, ``CI total: 1023 s``, exit status 0.
+
 Not run or open
 ---------------
 

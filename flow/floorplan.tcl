@@ -12,7 +12,7 @@ initialize_floorplan -site $site \
 source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-source flow/macros.tcl
+source $macro_script
 source flow/pins.tcl
 
 # Taps

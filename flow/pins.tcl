@@ -74,7 +74,9 @@ set north_pins {
 }
 set north_step 0.768
 set north_size 0.192
-set middle [expr {$die_x1 / 2}]
+# They stand at the middle of the edge, or in the channel that the memory
+# placement names for them.
+set middle [expr {[info exists north_pin_center] ? $north_pin_center : $die_x1 / 2}]
 set clock_index 6
 set index 0
 foreach {layer_name port} $north_pins {

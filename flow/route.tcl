@@ -33,6 +33,12 @@ report_tns -digits 1
 write_db ${stage}_global.odb
 write_def ${stage}_global.def
 
+# A floorplan trial ends here, with its guides for the congestion map
+if {[info exists ::env(TRIAL_GUIDES)]} {
+  write_guides $::env(TRIAL_GUIDES)
+  exit
+}
+
 # Fill every row before detailed routing, so that the router sees the decap metal
 filler_placement $fill_cells
 check_placement

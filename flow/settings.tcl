@@ -27,6 +27,7 @@ set memory_channel 20.0
 set memory_stack_gap 0.96
 set min_row_width 14.0
 set site_width 0.054
+set macro_script flow/macros.tcl
 
 # Routing
 set signal_layers M2-M7

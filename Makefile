@@ -12,7 +12,7 @@ include tools/tools.mk
 SOURCES := $(call json_field,$(DESIGN_FILE)," ".join(d["files"]))
 PLATFORM := flow/platform.tcl
 FUNC_SDC := constraints/func.sdc constraints/common.sdc /opt/signoff/sdc.tcl
-SETTINGS_FILES := $(sort flow/settings.tcl $(SETTINGS))
+SETTINGS_FILES := $(sort flow/settings.tcl $(if $(LP_BASED),lp/settings.tcl) $(SETTINGS))
 LIBRARY := flow/load.tcl flow/constraints.tcl flow/checks.tcl flow/save.tcl flow/extract.tcl $(SETTINGS_FILES) $(PLATFORM)
 
 export FLOW_SETTINGS := $(SETTINGS)
@@ -71,12 +71,13 @@ endef
 # The release's layout stages. Revision eco1 makes its 8_final.odb by the ECO
 # stages of eco/eco.mk, from the release's routed database. Revision lp is
 # laid out anew by the release's stages, with spare cells placed after global
-# placement and a power recovery step on the routed block (lp/lp.mk).
+# placement and a power recovery step on the routed block (lp/lp.mk), and
+# revision compact by lp's stages with its own memory placement.
 ifneq ($(REVISION),eco1)
-$(eval $(call layout_stage,2_floorplan,$(BUILD)/synth.v,flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl))
+$(eval $(call layout_stage,2_floorplan,$(BUILD)/synth.v,flow/floorplan.tcl flow/memories.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl $(if $(filter compact,$(REVISION)),compact/macros.tcl)))
 $(eval $(call layout_stage,3_scan,$(BUILD)/2_floorplan.odb,flow/scan_swap.tcl))
 $(eval $(call layout_stage,4_global_place,$(BUILD)/3_scan.odb,flow/global_place.tcl))
-ifeq ($(REVISION),lp)
+ifneq ($(LP_BASED),)
 $(eval $(call layout_stage,4_spares,$(BUILD)/4_global_place.odb,lp/spares.tcl))
 $(eval $(call layout_stage,5_place,$(BUILD)/4_spares.odb,flow/place.tcl))
 else
@@ -84,7 +85,7 @@ $(eval $(call layout_stage,5_place,$(BUILD)/4_global_place.odb,flow/place.tcl))
 endif
 $(eval $(call layout_stage,6_cts,$(BUILD)/5_place.odb,flow/cts.tcl flow/scan_stitch.tcl scripts/clock_report.tcl,slow fast))
 $(eval $(call layout_stage,7_route,$(BUILD)/6_cts.odb,flow/route.tcl scripts/clock_report.tcl,slow fast))
-ifeq ($(REVISION),lp)
+ifneq ($(LP_BASED),)
 $(eval $(call layout_stage,7_recover,$(BUILD)/7_route.odb,lp/recover.tcl,slow fast))
 $(eval $(call layout_stage,7_eco_shift,$(BUILD)/7_recover.odb,flow/eco.tcl,slow fast,constraints/shift.sdc))
 $(eval $(call layout_stage,7_eco,$(BUILD)/7_eco_shift.odb,flow/eco.tcl,slow fast))
@@ -184,3 +185,4 @@ include flow/handoff.mk
 include checks/checks.mk
 include eco/eco.mk
 include lp/lp.mk
+include compact/compact.mk

@@ -21,8 +21,10 @@ endif
 # hand-off keeps the grade's cell name (HANDOFF_CELL).
 # REVISION=lp selects release 1.3's revision of the 1.067 GHz block, built for
 # power (lp/lp.mk): the eco1 function laid out anew from its own synthesis.
+# REVISION=compact selects release 1.4's area derivative of lp: the lp RTL in
+# a smaller outline (compact/compact.mk), handed off as its own cell.
 REVISION ?=
-REVISIONS := eco1 lp
+REVISIONS := eco1 lp compact
 
 ifeq ($(REVISION),)
 REVISION_SUFFIX :=
@@ -37,13 +39,24 @@ REVISION_SUFFIX := _lp
 PAIR_DESIGN_FILE := designs/pastelle_pair_lp.json
 REVISION_SETTINGS := lp/settings.tcl
 REVISION_PAIR_SETTINGS := flow/pair/settings_lp.tcl
+else ifeq ($(REVISION),compact)
+ifneq ($(GRADE),1067)
+$(error REVISION=compact is a revision of the 1.067 GHz grade only)
+endif
+REVISION_SUFFIX := _compact
+PAIR_DESIGN_FILE := designs/pastelle_pair_compact.json
+REVISION_SETTINGS := compact/settings.tcl
+REVISION_PAIR_SETTINGS := flow/pair/settings_compact.tcl
 else
 $(error REVISION is empty or one of $(REVISIONS), not '$(REVISION)')
 endif
 
+# Revisions built from the lp RTL and laid out by lp's stages
+LP_BASED := $(filter lp compact,$(REVISION))
+
 RELEASE_DESIGN := pastelle_sa$(GRADE_SUFFIX)
-HANDOFF_CELL := $(RELEASE_DESIGN)
 DESIGN := pastelle_sa$(GRADE_SUFFIX)$(REVISION_SUFFIX)
+HANDOFF_CELL := $(if $(filter compact,$(REVISION)),$(DESIGN),$(RELEASE_DESIGN))
 ifeq ($(REVISION),eco1)
 TARGET_DEF := build/$(DESIGN)/3_repair_shift.def
 FLOORPLAN_BUILD := build/$(RELEASE_DESIGN)

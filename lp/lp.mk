@@ -20,7 +20,7 @@ $(LP_RTL)/patched: $(wildcard rtl/*.sv) $(LP_RTL_PATCHES)
 $(filter $(LP_RTL)/%,$(SOURCES) $(PAIR_RTL_FILES)): $(LP_RTL)/patched
 
 # Synthesis of the block and the pair stamps the copy, so it must stand first
-ifeq ($(REVISION),lp)
+ifneq ($(LP_BASED),)
 $(BUILD)/stamps/synth $(PAIR_BUILD)/stamps/synth: $(LP_RTL)/patched
 endif
 

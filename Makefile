@@ -186,3 +186,4 @@ include checks/checks.mk
 include eco/eco.mk
 include lp/lp.mk
 include compact/compact.mk
+include tests/pair_bench/pair_bench.mk

@@ -1,7 +1,10 @@
-# Bump points on M9, printed as the sign-off file's power sources when run alone
+# Bump points on M9, printed as the sign-off file's power sources when run
+# alone (FLOW_SETTINGS names a revision's pair settings)
 
 if {![info exists chip_strap_width]} {
-  set ::env(FLOW_SETTINGS) [file join [file dirname [info script]] settings.tcl]
+  if {![info exists ::env(FLOW_SETTINGS)]} {
+    set ::env(FLOW_SETTINGS) [file join [file dirname [info script]] settings.tcl]
+  }
   source $::env(FLOW_SETTINGS)
 }
 

@@ -5,6 +5,7 @@
 # breadth-first search from all registers at once, over nets of fewer than
 # 40 pins, so that clocks, resets and enables don't carry names across).
 
+source $::env(FLOW_SETTINGS)
 read_db $::env(AREA_DB)
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
@@ -94,6 +95,29 @@ foreach inst [$block getInsts] {
   dict set totals "$unit,$band" [expr {[dict get $totals "$unit,$band"] + $area}]
 }
 
+# Row area by band, outside the memories and their halos
+set halo [expr {round($macro_halo * $micron)}]
+set keep_outs {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend keep_outs [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+set row_area [dict create south 0.0 middle 0.0 north 0.0]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set band [expr {$y >= $north_y ? "north" : ($y < $south_y ? "south" : "middle")}]
+  set free [expr {[$box xMax] - [$box xMin]}]
+  foreach keep_out $keep_outs {
+    lassign $keep_out x0 y0 x1 y1
+    if {$y <= $y0 || $y >= $y1} continue
+    set overlap [expr {min($x1, [$box xMax]) - max($x0, [$box xMin])}]
+    if {$overlap > 0} { set free [expr {$free - $overlap}] }
+  }
+  dict set row_area $band [expr {[dict get $row_area $band] + double($free) * [$box dy] / $micron / $micron}]
+}
+
 puts [format "bands: south below %.1f um, north above %.1f um" [expr {double($south_y) / $micron}] [expr {double($north_y) / $micron}]]
 puts [format "%-28s %9s %9s %9s %9s" unit south middle north total]
 set column_totals {0 0 0}
@@ -109,3 +133,10 @@ foreach unit [lsort $units] {
   puts [format "%-28s %s %9.1f" $unit [join $row " "] $sum]
 }
 puts [format "%-28s %9.1f %9.1f %9.1f %9.1f" total {*}$column_totals [expr [join $column_totals +]]]
+set rows_total [expr {[dict get $row_area south] + [dict get $row_area middle] + [dict get $row_area north]}]
+puts [format "%-28s %9.1f %9.1f %9.1f %9.1f" "row area" [dict get $row_area south] [dict get $row_area middle] [dict get $row_area north] $rows_total]
+set density {}
+foreach band $bands index {0 1 2} {
+  lappend density [format %8.1f%% [expr {100.0 * [lindex $column_totals $index] / [dict get $row_area $band]}]]
+}
+puts [format "%-28s %s %8.1f%%" "density" [join $density " "] [expr {100.0 * [expr [join $column_totals +]] / $rows_total}]]

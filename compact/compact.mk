@@ -15,7 +15,12 @@ trial: $(BUILD)/6_cts.odb runs/$(DESIGN)_place.png
 	$(PIN) python3 compact/congestion_map.py --guides $(TRIAL)/7_route.guide --def $(TRIAL)/7_route_global.def \
 	  --image $(TRIAL)/congestion.ppm > $(TRIAL)/congestion.txt
 	magick $(TRIAL)/congestion.ppm $(TRIAL)/congestion.png
+	magick $(TRIAL)/congestion.png -resize 900x -colors 32 runs/$(DESIGN)_congestion.png
 	@grep -A30 '^bands' $(TRIAL)/area.log
 	@cat $(TRIAL)/congestion.txt
 	@grep -E 'GRT-9038|^worst slack|^tns' $(TRIAL)/7_route.log | tail -6
 	@grep -E '^worst slack|^tns|Design area' $(LOGS)/5_place.log
+
+# The RTL is lp's copy, unchanged
+.PHONY: compact-rtl
+compact-rtl: lp-rtl

@@ -7,8 +7,9 @@ LP_MEMORY_CLOCKS := 8
 
 .PHONY: check-activity-lp check-lp-revision
 
+# Revision compact has the lp RTL and stages, so these checks serve it too
 check-lp-revision:
-	@test "$(REVISION)" = lp || { echo "$(MAKECMDGOALS): FAIL, run with REVISION=lp"; exit 1; }
+	@test -n "$(LP_BASED)" || { echo "$(MAKECMDGOALS): FAIL, run with REVISION=lp or REVISION=compact"; exit 1; }
 
 # The activity checker with the eco1 counts and the memory clock checks, patched into a copy
 $(LP_ACTIVITY_CHECKS): tb/pastelle_activity_checks.sv $(LP_ACTIVITY_PATCHES)

@@ -6,7 +6,8 @@
 include tools/equiv_settings.mk
 
 # The checker refuses links, so the folder is named by its real path
-DEFINED_READS_OUT = $(realpath build)/checks_lp/defined_reads
+DEFINED_READS_OUT = $(realpath build)/$(notdir $(CHECK_OUT))/defined_reads
+DEFINED_READS_DESIGN := $(if $(LP_BASED),$(DESIGN_FILE),designs/pastelle_sa_lp.json)
 
 .PHONY: check-defined-reads-lp
 
@@ -21,7 +22,7 @@ check-defined-reads-lp: $(LP_RTL)/patched $(ECO_RTL)/patched
 	@test "$(TOP)" = pastelle_sa || { echo "$@: FAIL, top is '$(TOP)'"; exit 1; }
 	@test -n "$(realpath build)" || { echo "$@: FAIL, no build folder"; exit 1; }
 	@rm -rf $(DEFINED_READS_OUT)
-	@$(call defined_reads_pair,lp,designs/pastelle_sa_lp.json)
+	@$(call defined_reads_pair,lp,$(DEFINED_READS_DESIGN))
 	@status=$$(cat $(DEFINED_READS_OUT)/lp/equiv/exit); \
 	  if [ "$$status" = 0 ] && grep -q '^points that differ: 0,' $(DEFINED_READS_OUT)/lp/equiv/points.txt; then \
 	    echo "defined reads, lp: PASS, $(SETTING_UNDEFINED_A) and $(SETTING_UNDEFINED_B) give equal netlists"; \

@@ -7,8 +7,8 @@ SPARES_CHECK = $(PIN) python3 lp/check_spares.py --lef $(GDS_LEFS) $(SPARES_RULE
 
 .PHONY: check-spares-lp
 check-spares-lp:
-ifneq ($(REVISION),lp)
-	@echo "$@: FAIL, the check reads the lp layout and runs with REVISION=lp"; exit 1
+ifeq ($(LP_BASED),)
+	@echo "$@: FAIL, the check reads an lp or compact layout and runs with REVISION=lp or REVISION=compact"; exit 1
 endif
 	$(call need_files,$(FINAL_DEF))
 	@mkdir -p $(SPARES_OUT)

@@ -12,7 +12,7 @@ MODEL_FILES := models/fakeram_256x128.v models/fakeram7_64x256.v models/fakeregf
   check-handoff-repeat \
   ci-signoff-block ci-mutants-block ci-signoff-pair ci-coverage-pair ci-flow-lp ci-lane-block ci-lane-pair-bench ci-lane-pair-coverage ci-lane-flow \
   signoff-block-run signoff-pair-run signoff-inputs signoff-checks-beside check-handoff-release check-handoff-grade check-handoff-grade-bad check-pair-grade check-pair-grade-bad \
-  check-handoff-lef-eco1 check-handoff-lef-lp
+  check-handoff-lef-eco1 check-handoff-lef-lp check-handoff-lef-compact
 
 # Four-state reset check, and the same run with an unknown chain input, which must fail
 check-reset-x:
@@ -97,7 +97,8 @@ check-activity:
 	@$(call activity_bad,index_write,pastelle_fill,index RF write)
 	@echo "activity check: pass in runs $(ACTIVITY_RUNS), and fails on fetch_valid, the scale 1 weight RAM enable and index_write stuck at 1"
 
-# Floorplan and scan targets on the layout, and on a copy with one east pin moved
+# Floorplan and scan targets on the layout, and on copies with one east pin
+# moved, the die resized and a memory moved to leave a narrow row beside it.
 # Revision eco1 keeps the release's floorplan and is held to the targets on
 # its final layout (flow/grades.mk).
 TARGET_DEF ?= $(BUILD)/6_cts.def
@@ -106,11 +107,17 @@ FLOORPLAN_BUILD ?= $(BUILD)
 check-targets-floorplan: $(FLOORPLAN_BUILD)/2_floorplan.odb
 	@mkdir -p $(CHECK_OUT)
 	CHECK_FLOORPLAN=1 CHECK_DEF=$(FLOORPLAN_BUILD)/2_floorplan.def $(PNR_RUN) checks/targets.tcl > $(CHECK_OUT)/targets_floorplan.log 2>&1 || { grep -E 'FAULT|TARGETS|Error' $(CHECK_OUT)/targets_floorplan.log; exit 1; }
-	@grep -E '^(start utilization|TARGETS)' $(CHECK_OUT)/targets_floorplan.log
+	@grep -E '^(start utilization|die [0-9.]+ x|narrowest row|TARGETS)' $(CHECK_OUT)/targets_floorplan.log
+	CHECK_DEF=$(FLOORPLAN_BUILD)/2_floorplan.def BAD_DEF=$(CHECK_OUT)/narrow_row.def $(PNR_RUN) tests/cases/narrow_row.tcl > $(CHECK_OUT)/narrow_row.log 2>&1 || { tail -5 $(CHECK_OUT)/narrow_row.log; exit 1; }
+	@if CHECK_FLOORPLAN=1 CHECK_DEF=$(CHECK_OUT)/narrow_row.def $(PNR_RUN) checks/targets.tcl > $(CHECK_OUT)/targets_narrow_row.log 2>&1; then \
+	  echo "target check passed a memory with a narrow row beside it"; exit 1; fi
+	@grep -q 'leaves a row of [0-9.]* um on its east side, under' $(CHECK_OUT)/targets_narrow_row.log || \
+	  { grep -E 'FAULT|TARGETS|Error' $(CHECK_OUT)/targets_narrow_row.log; echo "target check: no narrow row fault"; exit 1; }
+	@echo "floorplan target check: pass, and fails on a memory moved to leave a row of $$(sed -n 's/.*leaves a row of \([0-9.]*\) um.*/\1/p' $(CHECK_OUT)/targets_narrow_row.log) um beside it"
 
 check-targets: check-targets-floorplan $(basename $(TARGET_DEF)).odb
 	CHECK_DEF=$(TARGET_DEF) $(PNR_RUN) checks/targets.tcl > $(CHECK_OUT)/targets.log 2>&1 || { grep -E 'FAULT|TARGETS|Error' $(CHECK_OUT)/targets.log; exit 1; }
-	@grep -E '^(core|chain lengths|TARGETS)' $(CHECK_OUT)/targets.log
+	@grep -E '^(core|die [0-9.]+ x|narrowest row|chain lengths|TARGETS)' $(CHECK_OUT)/targets.log
 	CHECK_DEF=$(TARGET_DEF) BAD_DEF=$(CHECK_OUT)/moved_pin.def $(PNR_RUN) tests/cases/move_east_pin.tcl > $(CHECK_OUT)/moved_pin.log 2>&1
 	@if CHECK_DEF=$(CHECK_OUT)/moved_pin.def $(PNR_RUN) checks/targets.tcl > $(CHECK_OUT)/targets_bad.log 2>&1; then \
 	  echo "target check passed a moved east pin"; exit 1; fi
@@ -122,7 +129,8 @@ check-targets: check-targets-floorplan $(basename $(TARGET_DEF)).odb
 	done
 	@grep -q 'is not a multiple of 1.728 um' $(CHECK_OUT)/targets_grid.log
 	@grep -q 'not exactly 1:2' $(CHECK_OUT)/targets_ratio.log
-	@echo "target check: pass, and fails on a moved east pin, a die off the 1.728 um grid and a die not 1:2"
+	@grep -q "not the settings'" $(CHECK_OUT)/targets_ratio.log
+	@echo "target check: pass, and fails on a moved east pin, a die off the 1.728 um grid and a die not 1:2 or not the settings' size"
 	@if sed -n '/^NETS /,/^END NETS/p' $(TARGET_DEF) | grep -q 'NEW M7 '; then \
 	  sed '/^NETS /,/^END NETS/s/NEW M7 /NEW M8 /' $(TARGET_DEF) > $(CHECK_OUT)/wires_m8.def; \
 	  if CHECK_DEF=$(CHECK_OUT)/wires_m8.def $(PNR_RUN) checks/targets.tcl > $(CHECK_OUT)/targets_m8.log 2>&1; then \
@@ -289,26 +297,37 @@ check-handoff-repeat:
 # manifest of run 029, typed in from runs/029-release-1.1.rst. Size and
 # sha256 of all 15 files must repeat. The reference's comment lines are left
 # out of the comparison, and what remains must be the full file list. A copy
-# with one hash changed must fail the comparison.
+# with one hash changed must fail the comparison. The eco1 hand-off of each
+# grade is compared in the same way with release 1.2's manifest (run 032),
+# and the lp hand-off with release 1.3's (run 035), each copied from the
+# manifest that the run wrote. A revision with no manifest here is refused.
 RELEASE_MANIFEST := $(if $(GRADE_SUFFIX),checks/release-1.1-1200-manifest.txt,checks/release-1.0.1-manifest.txt)
 RELEASE_NAME := $(if $(GRADE_SUFFIX),release 1.1 (run 029),release 1.0.1 (run 027))
 RELEASE_OUT := $(CHECK_OUT)/handoff_release
 
+RELEASE_MANIFEST_eco1 := checks/release-1.2-eco1-manifest.txt
+RELEASE_MANIFEST_1200_eco1 := checks/release-1.2-1200-eco1-manifest.txt
+RELEASE_MANIFEST_lp := checks/release-1.3-lp-manifest.txt
+RELEASE_NAME_eco1 := release 1.2 (run 032)
+RELEASE_NAME_lp := release 1.3 (run 035)
+HANDOFF_RELEASE_MANIFEST := $(if $(REVISION),$(RELEASE_MANIFEST_$(GRADE_SUFFIX:_%=%_)$(REVISION)),$(RELEASE_MANIFEST))
+HANDOFF_RELEASE_NAME := $(if $(REVISION),$(RELEASE_NAME_$(REVISION)),$(RELEASE_NAME))
+
 check-handoff-release:
-	@test -z "$(REVISION)" || { echo "check-handoff-release: the release hand-off only, not revision $(REVISION)"; exit 1; }
+	@test -n "$(HANDOFF_RELEASE_MANIFEST)" || { echo "check-handoff-release: no release manifest in checks/ for revision $(REVISION) at grade $(GRADE)"; exit 1; }
 	@mkdir -p $(RELEASE_OUT)
 	$(MAKE) --no-print-directory handoff RUN=$(or $(RUN),release-check) > $(RELEASE_OUT)/handoff.log 2>&1 || { tail -20 $(RELEASE_OUT)/handoff.log; exit 1; }
 	sed -n '/^file bytes sha256/,$$p' $(HANDOFF)/manifest.txt > $(RELEASE_OUT)/built.txt
-	grep -v '^#' $(RELEASE_MANIFEST) > $(RELEASE_OUT)/release.txt
+	grep -v '^#' $(HANDOFF_RELEASE_MANIFEST) > $(RELEASE_OUT)/release.txt
 	@test "$$(head -1 $(RELEASE_OUT)/release.txt)" = "file bytes sha256" && test $$(wc -l < $(RELEASE_OUT)/release.txt) -eq 16 || \
-	  { echo "HANDOFF RELEASE FAIL: $(RELEASE_MANIFEST) does not list 15 files under its file line"; exit 1; }
+	  { echo "HANDOFF RELEASE FAIL: $(HANDOFF_RELEASE_MANIFEST) does not list 15 files under its file line"; exit 1; }
 	@diff $(RELEASE_OUT)/release.txt $(RELEASE_OUT)/built.txt > $(RELEASE_OUT)/built.diff || \
-	  { cat $(RELEASE_OUT)/built.diff; echo "HANDOFF RELEASE FAIL: the files above differ from $(RELEASE_NAME)"; exit 1; }
+	  { cat $(RELEASE_OUT)/built.diff; echo "HANDOFF RELEASE FAIL: the files above differ from $(HANDOFF_RELEASE_NAME)"; exit 1; }
 	@test $$(wc -l < $(RELEASE_OUT)/built.txt) -eq 16 || { echo "HANDOFF RELEASE FAIL: expected 15 files"; exit 1; }
 	@sed '3s/[0-9a-f]\{8\}$$/00000000/' $(RELEASE_OUT)/built.txt > $(RELEASE_OUT)/changed.txt
 	@if diff $(RELEASE_OUT)/release.txt $(RELEASE_OUT)/changed.txt > $(RELEASE_OUT)/changed.diff; then \
 	  echo "hand-off release check passed a manifest with one hash changed"; exit 1; fi
-	@echo "HANDOFF RELEASE PASS: all 15 files of $(HANDOFF) equal $(RELEASE_NAME)'s ($(RELEASE_MANIFEST)) byte for byte, and a changed hash fails"
+	@echo "HANDOFF RELEASE PASS: all 15 files of $(HANDOFF) equal $(HANDOFF_RELEASE_NAME)'s ($(HANDOFF_RELEASE_MANIFEST)) byte for byte, and a changed hash fails"
 
 # The eco1 hand-off's LEF against the LEF line of the grade's release
 # manifest, since the ECO must leave the abstract as released. The same
@@ -360,9 +379,45 @@ check-handoff-lef-lp:
 	@test $$(grep -c '^FAULT' $(LEF_OUT)/moved.log) -eq 1 && grep -qF 'FAULT PIN $(LEF_MOVED_PIN): ' $(LEF_OUT)/moved.log
 	@echo "HANDOFF LEF PASS: $(HANDOFF)/$(HANDOFF_CELL).lef keeps the outline and pins of $(RELEASE_HANDOFF)/$(HANDOFF_CELL).lef, the LEF of $(RELEASE_NAME) byte for byte, and a LEF with pin $(LEF_MOVED_PIN) moved fails"
 
-# Speed grade of the hand-off: the grade's cell in every file and never the
-# other grade's, and clk's minimum_period in its Liberty files, by the rule
-# of the revision
+# The compact block is a cell of its own in a smaller outline, so its
+# abstract is held to the same release LEF by its pins alone: the same pins
+# in order with their layers and shapes, each on its side at the same
+# distance from the edge, each east pin at the offset of its west partner so
+# that the blocks still abut, and every pin inside the die
+# (checks/lef_pins.py --resized). The copy with one pin moved up by 0.128 um
+# must fail, naming that pin, and so must a copy with one east pin moved
+# 0.128 um in from the east edge.
+RELEASE_LEF := $(RELEASE_HANDOFF)/$(RELEASE_DESIGN).lef
+LEF_EAST_PIN := rc_out_valid
+
+check-handoff-lef-compact:
+	@test "$(REVISION)" = compact || { echo "check-handoff-lef-compact: run with REVISION=compact"; exit 1; }
+	@mkdir -p $(LEF_OUT)
+	$(MAKE) --no-print-directory REVISION= $(RELEASE_LEF) > $(LEF_OUT)/release.log 2>&1 || { tail -20 $(LEF_OUT)/release.log; exit 1; }
+	$(MAKE) --no-print-directory $(HANDOFF)/$(HANDOFF_CELL).lef > $(LEF_OUT)/handoff.log 2>&1 || { tail -20 $(LEF_OUT)/handoff.log; exit 1; }
+	@grep '^$(RELEASE_DESIGN)\.lef ' $(RELEASE_MANIFEST) > $(LEF_OUT)/release.txt && test $$(wc -l < $(LEF_OUT)/release.txt) -eq 1 || \
+	  { echo "HANDOFF LEF FAIL: $(RELEASE_MANIFEST) has no single line for $(RELEASE_DESIGN).lef"; exit 1; }
+	@echo "$(RELEASE_DESIGN).lef $$(stat -c %s $(RELEASE_LEF)) $$(sha256sum < $(RELEASE_LEF) | cut -d' ' -f1)" > $(LEF_OUT)/reference.txt
+	@diff $(LEF_OUT)/release.txt $(LEF_OUT)/reference.txt > $(LEF_OUT)/reference.diff || \
+	  { cat $(LEF_OUT)/reference.diff; echo "HANDOFF LEF FAIL: $(RELEASE_LEF) is not the LEF of $(RELEASE_NAME)"; exit 1; }
+	python3 -B checks/lef_pins.py --resized $(HANDOFF_CELL) $(RELEASE_LEF) $(HANDOFF)/$(HANDOFF_CELL).lef > $(LEF_OUT)/pins.log 2>&1 || \
+	  { cat $(LEF_OUT)/pins.log; exit 1; }
+	@cat $(LEF_OUT)/pins.log
+	python3 tests/cases/lef_pin_moved.py $(HANDOFF)/$(HANDOFF_CELL).lef $(LEF_OUT)/moved.lef '$(LEF_MOVED_PIN)' 0.128
+	@if python3 -B checks/lef_pins.py --resized $(HANDOFF_CELL) $(RELEASE_LEF) $(LEF_OUT)/moved.lef > $(LEF_OUT)/moved.log 2>&1; then \
+	  cat $(LEF_OUT)/moved.log; echo "LEF pin check passed a LEF with pin $(LEF_MOVED_PIN) moved"; exit 1; fi
+	@grep -E '^(FAULT|LEF PINS)' $(LEF_OUT)/moved.log
+	@test $$(grep -c '^FAULT' $(LEF_OUT)/moved.log) -eq 1 && grep -qF 'west partner $(LEF_MOVED_PIN) at y ' $(LEF_OUT)/moved.log
+	python3 tests/cases/lef_pin_moved_x.py $(HANDOFF)/$(HANDOFF_CELL).lef $(LEF_OUT)/east.lef '$(LEF_EAST_PIN)' -0.128
+	@if python3 -B checks/lef_pins.py --resized $(HANDOFF_CELL) $(RELEASE_LEF) $(LEF_OUT)/east.lef > $(LEF_OUT)/east.log 2>&1; then \
+	  cat $(LEF_OUT)/east.log; echo "LEF pin check passed a LEF with east pin $(LEF_EAST_PIN) off its partner's offset"; exit 1; fi
+	@grep -E '^(FAULT|LEF PINS)' $(LEF_OUT)/east.log
+	@test $$(grep -c '^FAULT' $(LEF_OUT)/east.log) -eq 1 && grep -qF 'FAULT PIN $(LEF_EAST_PIN): on the east side 0.128 um inside the edge, its west partner ' $(LEF_OUT)/east.log
+	@echo "HANDOFF LEF PASS: $(HANDOFF)/$(HANDOFF_CELL).lef keeps the pins of $(RELEASE_LEF), the LEF of $(RELEASE_NAME) byte for byte, in its own outline, and a LEF with pin $(LEF_MOVED_PIN) moved or east pin $(LEF_EAST_PIN) off its partner's offset fails"
+
+# Speed grade of the hand-off: the hand-off's cell in every file and never
+# the other grade's, and clk's minimum_period in its Liberty files, by the
+# rule of the revision
 check-handoff-grade:
 	@mkdir -p $(CHECK_OUT)
 	$(MAKE) --no-print-directory handoff RUN=$(or $(RUN),grade-check) > $(CHECK_OUT)/handoff_grade_build.log 2>&1 || { tail -20 $(CHECK_OUT)/handoff_grade_build.log; exit 1; }
@@ -371,20 +426,32 @@ check-handoff-grade:
 	@cat $(CHECK_OUT)/handoff_grade.log
 
 # The same check on the hand-off with the netlist's module and the SS
-# Liberty's clk minimum_period of the other grade, which must fail. For eco1
-# and lp also on the hand-off with release 1.0.1's TT figure in the TT
-# Liberty, which the release rule of the 1.067 GHz grade would pass.
+# Liberty's clk minimum_period of the other grade, which must fail. In
+# compact the module is the RTL's top instead, as a hand-off that kept the
+# grade's cell would name it. For eco1, lp and compact also on the hand-off
+# with release 1.0.1's TT figure in the TT Liberty, which the release rule
+# of the 1.067 GHz grade would pass.
 ECO_BAD_PERIOD := 649.64856
+
+ifeq ($(REVISION),compact)
+# The 1.2 GHz grade's period
+GRADE_BAD_PERIOD := 833.3
+GRADE_BAD_CASE := the netlist's module $(TOP) and the SS clk minimum_period of the other grade
+make_grade_bad = python3 tests/cases/handoff_cell_kept.py $(HANDOFF) $(1) $(HANDOFF_CELL) $(TOP) $(GRADE_BAD_PERIOD)
+else
+GRADE_BAD_CASE := the netlist's module and the SS clk minimum_period of the other grade
+make_grade_bad = python3 tests/cases/handoff_grade_other.py $(GRADE) $(HANDOFF) $(1)
+endif
 
 check-handoff-grade-bad:
 	@mkdir -p $(CHECK_OUT)
-	python3 tests/cases/handoff_grade_other.py $(GRADE) $(HANDOFF) $(CHECK_OUT)/handoff_grade_bad
+	$(call make_grade_bad,$(CHECK_OUT)/handoff_grade_bad)
 	@if python3 checks/handoff_grade.py $(GRADE) $(CHECK_OUT)/handoff_grade_bad $(REVISION) > $(CHECK_OUT)/handoff_grade_bad.log 2>&1; then \
-	  cat $(CHECK_OUT)/handoff_grade_bad.log; echo "hand-off grade check passed a netlist and an SS Liberty of the other grade"; exit 1; fi
+	  cat $(CHECK_OUT)/handoff_grade_bad.log; echo "hand-off grade check passed a hand-off with $(GRADE_BAD_CASE)"; exit 1; fi
 	@grep -E '^(FAULT|HANDOFF GRADE)' $(CHECK_OUT)/handoff_grade_bad.log
 	@grep -q '^FAULT $(HANDOFF_CELL).v: module ' $(CHECK_OUT)/handoff_grade_bad.log
 	@grep -q '^FAULT $(HANDOFF_CELL)_ss.lib: clk minimum_period ' $(CHECK_OUT)/handoff_grade_bad.log
-	@echo "hand-off grade check: fails on the netlist's module and the SS clk minimum_period of the other grade"
+	@echo "hand-off grade check: fails on $(GRADE_BAD_CASE)"
 ifneq ($(REVISION),)
 	python3 tests/cases/handoff_liberty_period.py $(HANDOFF) $(CHECK_OUT)/handoff_grade_bad_tt $(HANDOFF_CELL)_tt.lib $(ECO_BAD_PERIOD)
 	@if python3 checks/handoff_grade.py $(GRADE) $(CHECK_OUT)/handoff_grade_bad_tt $(REVISION) > $(CHECK_OUT)/handoff_grade_bad_tt.log 2>&1; then \
@@ -439,7 +506,8 @@ CI_OUT := build/signoff-ci
 # and mutants, so its coverage and mutants run at the 1.067 GHz grade only.
 CI_BLOCK_CHECKS_1067 := lock,design,bench,coverage
 CI_BLOCK_CHECKS_1200 := lock,design,bench
-CI_BLOCK_CHECKS := $(if $(REVISION),lock$(comma)design$(comma)bench,$(CI_BLOCK_CHECKS_$(GRADE)))
+CI_BLOCK_CHECKS_compact := lock,design
+CI_BLOCK_CHECKS := $(or $(CI_BLOCK_CHECKS_$(REVISION)),$(if $(REVISION),lock$(comma)design$(comma)bench,$(CI_BLOCK_CHECKS_$(GRADE))))
 
 ci-signoff-block: $(if $(REVISION),$(REVISION)-rtl)
 	$(PIN) signoff run signoff/$(DESIGN).toml --only $(CI_BLOCK_CHECKS) -j $(THREADS) --out $(CI_OUT)/$(DESIGN)
@@ -471,8 +539,11 @@ ci-early: $(basename $(EARLY_DEF)).odb views pair-abstract pair-synth
 %-at-lp:
 	$(MAKE) --no-print-directory REVISION=lp $*
 
-# Revision lp through global placement and its spare cells, with the early
-# check on that database
+%-at-compact:
+	$(MAKE) --no-print-directory REVISION=compact $*
+
+# Revision lp or compact through global placement and its spare cells, with
+# the early check on that database
 ci-flow-lp: check-lp-revision $(BUILD)/4_spares.odb
 	$(PIN) signoff run signoff/$(DESIGN).toml --early $(BUILD)/4_spares.def -j $(THREADS) --out $(CI_OUT)/$(DESIGN).early
 
@@ -495,10 +566,14 @@ ci_lane = @for step in $(1); do \
 # preload checks at both grades, and the RTL proof of its netlist. Revision
 # lp adds the lock, design and bench of its block, its activity and
 # defined-read checks, its flow through global placement with the early
-# check, and the RTL proof of its netlist.
+# check, and the RTL proof of its netlist. Revision compact adds the lock and
+# design of its block (its RTL and bench are lp's), its flow through global
+# placement with the early check, the floorplan target check, and the RTL
+# proof of its netlist. The four-state pair bench patch runs once.
 ci-lane-block:
 	$(call ci_lane,ci-mutants-block ci-signoff-block ci-signoff-block-at-1200 ci-signoff-block-at-eco1 ci-signoff-block-at-1200-eco1 \
-	  ci-signoff-block-at-lp check-activity-lp-at-lp check-defined-reads-lp-at-lp ci-flow-lp-at-lp,0,5)
+	  ci-signoff-block-at-lp check-activity-lp-at-lp check-defined-reads-lp-at-lp ci-flow-lp-at-lp \
+	  ci-signoff-block-at-compact ci-flow-lp-at-compact check-targets-floorplan-at-compact check-pair-bench-patch,0,5)
 
 ci-lane-pair-bench:
 	$(call ci_lane,ci-signoff-pair,5,8)
@@ -509,7 +584,7 @@ ci-lane-pair-coverage:
 ci-lane-flow:
 	$(call ci_lane,ci-flow check-targets check-reset-x check-assertions check-row-reset check-activity equiv ci-early \
 	  ci-flow-at-1200 check-targets-at-1200 ci-early-at-1200 \
-	  check-activity-eco1-at-eco1 check-preload-eco1-at-eco1 check-preload-eco1-at-1200-eco1 equiv-synth-at-eco1 equiv-synth-at-lp,11,15)
+	  check-activity-eco1-at-eco1 check-preload-eco1-at-eco1 check-preload-eco1-at-1200-eco1 equiv-synth-at-eco1 equiv-synth-at-lp equiv-synth-at-compact,11,15)
 
 CI_LANES := ci-lane-block ci-lane-pair-bench ci-lane-pair-coverage ci-lane-flow
 
@@ -544,20 +619,26 @@ signoff-pair-run:
 # simulate the RTL alone, which is the same at both grades, and run at the
 # 1.067 GHz grade only, and revision eco1 has its own activity and preload
 # checks in their place. The release check compares each grade's hand-off
-# with its release 1.1 manifest, and for eco1 the LEF check takes its place.
-# Revision lp has a set of its own, with its activity, spare, read and gate
-# checks (lp/*.mk), the reset and row checks on its RTL, and the LEF pin
-# check. The repeat check deletes and rebuilds the views and the GDS, so it
-# never runs beside the sign-off command.
+# with its release 1.1 manifest, and at eco1 with release 1.2's, beside the
+# LEF check. Revision lp has a set of its own, with its activity, spare, read
+# and gate checks (lp/*.mk), the reset and row checks on its RTL, the LEF pin
+# check and the release check against release 1.3's manifest. Revision
+# compact runs lp's set on its own layout, with the LEF check of its own
+# outline and no release manifest yet. The repeat check deletes and rebuilds
+# the views and the GDS, so it never runs beside the sign-off command.
 ifeq ($(REVISION),lp)
 SIGNOFF_CHECKS := check-activity-lp check-spares-lp check-defined-reads-lp check-gates-lp check-targets check-layout flat-timing flat-timing-bad \
   check-handoff-sdc-bad check-handoff-timing check-handoff-timing-bad check-handoff-grade check-handoff-grade-bad check-pair-grade \
-  check-reset-x check-row-reset check-handoff-lef-lp
+  check-reset-x check-row-reset check-handoff-lef-lp check-handoff-release
+else ifeq ($(REVISION),compact)
+SIGNOFF_CHECKS := check-activity-lp check-spares-lp check-defined-reads-lp check-gates-lp check-targets check-layout flat-timing flat-timing-bad \
+  check-handoff-sdc-bad check-handoff-timing check-handoff-timing-bad check-handoff-grade check-handoff-grade-bad check-pair-grade \
+  check-reset-x check-row-reset check-handoff-lef-compact
 else
 SIGNOFF_CHECKS := $(if $(REVISION),check-activity-eco1 check-preload-eco1,check-activity) check-targets check-layout flat-timing flat-timing-bad \
   check-handoff-sdc-bad check-handoff-timing check-handoff-timing-bad check-handoff-grade check-handoff-grade-bad check-pair-grade \
   $(if $(REVISION),,$(if $(GRADE_SUFFIX),check-pair-grade-bad,check-reset-x check-assertions check-row-reset)) \
-  $(if $(REVISION),check-handoff-lef-$(REVISION),check-handoff-release)
+  $(if $(REVISION),check-handoff-lef-$(REVISION)) check-handoff-release
 endif
 
 signoff-inputs: final views pair $(HANDOFF_FILES)
@@ -568,25 +649,29 @@ signoff-checks: signoff-inputs
 signoff-checks-beside:
 	$(MAKE) -k $(SIGNOFF_CHECKS)
 
-# Both grades and all three revisions. The patched RTL copies of eco1 and lp
-# are made once. The release layouts and hand-off files of the two grades
-# are built side by side, each on its share of the cores, then those of
-# revision eco1, which start from the release databases, and then those of
-# lp on the first share. The sign-off command then runs in three lanes side
-# by side: one a grade with both its revisions, each level in turn (the
-# block before its pair, since the pair reads the block's report), and one
-# for lp's block and pair. The project's checks of each grade and revision
-# run on the remaining cores. The hand-off repeat checks come last.
+# Both grades and all four revisions, twelve levels. The patched RTL copies
+# of eco1 and lp are made once (compact reads lp's). The release layouts and
+# hand-off files of the two grades are built side by side, each on its share
+# of the cores, then those of revision eco1, which start from the release
+# databases, and then those of lp and compact side by side. The sign-off
+# command then runs in three lanes: one a grade with its eco1 revision, each
+# level in turn (the block before its pair, since the pair reads the block's
+# report), and one for the blocks and pairs of lp and compact. Run 035 gave
+# lp's lane 3 of 15 cores and it ended half an hour before the others, so
+# this lane now takes five cores and the two grades four each, which keeps
+# three sign-off runs beside the checks, as in run 035's 41.9 GB. The
+# project's checks of each grade and revision run on the remaining cores.
+# The hand-off repeat checks come last.
 SIGNOFF_CPUS_A := $(call CI_LANE_CPUS,0,8)
 SIGNOFF_CPUS_B := $(call CI_LANE_CPUS,8,15)
 SIGNOFF_THREADS_A := $(call CI_LANE_THREADS,0,8)
 SIGNOFF_THREADS_B := $(call CI_LANE_THREADS,8,15)
-SIGNOFF_CPUS_RUN_A := $(call CI_LANE_CPUS,0,5)
-SIGNOFF_CPUS_RUN_B := $(call CI_LANE_CPUS,5,10)
-SIGNOFF_CPUS_RUN_C := $(call CI_LANE_CPUS,10,13)
+SIGNOFF_CPUS_RUN_A := $(call CI_LANE_CPUS,0,4)
+SIGNOFF_CPUS_RUN_B := $(call CI_LANE_CPUS,4,8)
+SIGNOFF_CPUS_RUN_C := $(call CI_LANE_CPUS,8,13)
 SIGNOFF_CPUS_CHECKS := $(call CI_LANE_CPUS,13,15)
-SIGNOFF_THREADS_RUN := $(call CI_LANE_THREADS,0,5)
-SIGNOFF_THREADS_RUN_C := $(call CI_LANE_THREADS,10,13)
+SIGNOFF_THREADS_RUN := $(call CI_LANE_THREADS,0,4)
+SIGNOFF_THREADS_RUN_C := $(call CI_LANE_THREADS,8,13)
 SIGNOFF_THREADS_CHECKS := $(call CI_LANE_THREADS,13,15)
 signoff_part = $(MAKE) --no-print-directory GRADE=$(1) REVISION=$(5) $(2) CPUS=$(3) THREADS=$(4) > build/signoff-$(1)$(5)-$(2).log 2>&1; \
 	  status=$$?; cat build/signoff-$(1)$(5)-$(2).log; \
@@ -597,9 +682,9 @@ signoff_lane = for part in "signoff-block-run" "signoff-block-run eco1" "signoff
 	    set -- $$part; ( $(call signoff_part,$(1),$$1,$(2),$(SIGNOFF_THREADS_RUN),$$2) ) || status=1; \
 	  done; exit $$status
 
-# The lane of revision lp: its block, then its pair
-signoff_lane_lp = for part in signoff-block-run signoff-pair-run; do \
-	    ( $(call signoff_part,1067,$$part,$(SIGNOFF_CPUS_RUN_C),$(SIGNOFF_THREADS_RUN_C),lp) ) || status=1; \
+# The lane of revisions lp and compact: each block, then each pair
+signoff_lane_c = for part in "signoff-block-run lp" "signoff-block-run compact" "signoff-pair-run lp" "signoff-pair-run compact"; do \
+	    set -- $$part; ( $(call signoff_part,1067,$$1,$(SIGNOFF_CPUS_RUN_C),$(SIGNOFF_THREADS_RUN_C),$$2) ) || status=1; \
 	  done; exit $$status
 
 signoff:
@@ -611,19 +696,23 @@ signoff:
 	    ( $(call signoff_part,1200,signoff-inputs,$(SIGNOFF_CPUS_B),$(SIGNOFF_THREADS_B),$$revision) ) & second=$$!; \
 	    wait $$first || status=1; wait $$second || status=1; \
 	  done; \
-	  ( $(call signoff_part,1067,signoff-inputs,$(SIGNOFF_CPUS_A),$(SIGNOFF_THREADS_A),lp) ) || status=1; \
-	  ( status=0; for part in "1067" "1067 eco1" "1200" "1200 eco1" "1067 lp"; do \
+	  ( $(call signoff_part,1067,signoff-inputs,$(SIGNOFF_CPUS_A),$(SIGNOFF_THREADS_A),lp) ) & first=$$!; \
+	  ( $(call signoff_part,1067,signoff-inputs,$(SIGNOFF_CPUS_B),$(SIGNOFF_THREADS_B),compact) ) & second=$$!; \
+	  wait $$first || status=1; wait $$second || status=1; \
+	  ( status=0; for part in "1067" "1067 eco1" "1200" "1200 eco1" "1067 lp" "1067 compact"; do \
 	      set -- $$part; ( $(call signoff_part,$$1,signoff-checks-beside,$(SIGNOFF_CPUS_CHECKS),$(SIGNOFF_THREADS_CHECKS),$$2) ) || status=1; \
 	    done; exit $$status ) & checks=$$!; \
 	  ( status=0; $(call signoff_lane,1067,$(SIGNOFF_CPUS_RUN_A)) ) & lane_a=$$!; \
 	  ( status=0; $(call signoff_lane,1200,$(SIGNOFF_CPUS_RUN_B)) ) & lane_b=$$!; \
-	  ( status=0; $(call signoff_lane_lp) ) & lane_c=$$!; \
+	  ( status=0; $(call signoff_lane_c) ) & lane_c=$$!; \
 	  wait $$lane_a || status=1; wait $$lane_b || status=1; wait $$lane_c || status=1; wait $$checks || status=1; \
 	  for revision in "" eco1; do \
 	    ( $(call signoff_part,1067,check-handoff-repeat,$(SIGNOFF_CPUS_A),$(SIGNOFF_THREADS_A),$$revision) ) & first=$$!; \
 	    ( $(call signoff_part,1200,check-handoff-repeat,$(SIGNOFF_CPUS_B),$(SIGNOFF_THREADS_B),$$revision) ) & second=$$!; \
 	    wait $$first || status=1; wait $$second || status=1; \
 	  done; \
-	  ( $(call signoff_part,1067,check-handoff-repeat,$(SIGNOFF_CPUS_A),$(SIGNOFF_THREADS_A),lp) ) || status=1; \
+	  ( $(call signoff_part,1067,check-handoff-repeat,$(SIGNOFF_CPUS_A),$(SIGNOFF_THREADS_A),lp) ) & first=$$!; \
+	  ( $(call signoff_part,1067,check-handoff-repeat,$(SIGNOFF_CPUS_B),$(SIGNOFF_THREADS_B),compact) ) & second=$$!; \
+	  wait $$first || status=1; wait $$second || status=1; \
 	  echo "make signoff: $$(( $$(date +%s) - start )) s, $$( [ $$status -eq 0 ] && echo 'every part passed' || echo 'FAILED')"; \
 	  exit $$status

@@ -5,12 +5,15 @@ grade (make check-handoff-grade).
     python3 checks/handoff_grade.py GRADE FOLDER [REVISION]
 
 GRADE is 1067 or 1200, as in flow/grades.mk; the cell is pastelle_sa at
-1.067 GHz and pastelle_sa_1200 at 1.2 GHz in every revision, and the files
-are the 15 that flow/handoff.mk writes, named after that cell, with
-manifest.txt. REVISION is empty for the release, eco1, or lp (release 1.3,
-at 1.067 GHz only). Each file must name the grade's cell where its kind names
-a cell, and nowhere the other grade's cell or the revision's level
-(pastelle_sa_eco1, pastelle_sa_1200_eco1, pastelle_sa_lp):
+1.067 GHz and pastelle_sa_1200 at 1.2 GHz in the release, eco1 and lp, and
+pastelle_sa_compact in revision compact, which is handed off as a cell of
+its own (HANDOFF_CELL in flow/grades.mk). The files are the 15 that
+flow/handoff.mk writes, named after that cell, with manifest.txt. REVISION
+is empty for the release, eco1, lp (release 1.3) or compact (release 1.4),
+the last two at 1.067 GHz only. Each file must name the hand-off's cell where
+its kind names a cell, and nowhere the other grade's cell, the revision's
+level (pastelle_sa_eco1, pastelle_sa_1200_eco1, pastelle_sa_lp) or, in
+compact, the RTL's top pastelle_sa that the hand-off renames:
   .gds   the one top cell (STRNAME records less those that SREF/AREF place)
   .lef   the one MACRO, its FOREIGN and END lines
   .v     the one module
@@ -25,6 +28,7 @@ from designs/<cell>.json:
   eco1  exactly the grade's period (937.5 or 833.3) in every Liberty file,
         which the hand-off sets (scripts/handoff_rename.py)
   lp    exactly 937.5 in every Liberty file, as for eco1
+  compact  exactly 937.5 in every Liberty file, as for eco1
   1200  exactly the 1.2 GHz period (833.3) in every Liberty file, as for eco1
   1067  at SS above the 1.2 GHz period and at most the 1.067 GHz period
         (937.5); release 1.0.1 keeps the timer's 906.9 ps. TT and FF are
@@ -49,6 +53,10 @@ GRADE_CELLS = {"1067": "pastelle_sa", "1200": "pastelle_sa_1200"}
 CORNERS = ("ss", "tt", "ff")
 # Revision to the grades it exists at, as flow/grades.mk allows them
 REVISIONS = {"": ("1067", "1200"), "eco1": ("1067", "1200"), "lp": ("1067",)}
+# Revisions handed off as a cell of their own, by grade. The pair check
+# (pair_grade.py) takes the revisions above only.
+OWN_CELLS = {"compact": {"1067": "pastelle_sa_compact"}}
+HANDOFF_REVISIONS = dict(REVISIONS, **{revision: tuple(cells) for revision, cells in OWN_CELLS.items()})
 
 
 class CheckError(Exception):
@@ -243,10 +251,13 @@ class HandoffCheck:
         self.grade = grade
         self.folder = folder
         self.revision = revision
-        self.cell = GRADE_CELLS[grade]
+        self.cell = OWN_CELLS.get(revision, GRADE_CELLS)[grade]
         self.other = GRADE_CELLS["1200" if grade == "1067" else "1067"]
-        # Level names of the revision, which stay inside the build folders
-        self.levels = [f"{GRADE_CELLS[level_grade]}_{revision}" for level_grade in REVISIONS[revision]] if revision else []
+        # Level names of the revision, which stay inside the build folders,
+        # and the RTL's top that a revision with a cell of its own renames
+        own = revision in OWN_CELLS
+        self.levels = [f"{GRADE_CELLS[level_grade]}_{revision}" for level_grade in REVISIONS[revision]] if revision and not own else []
+        self.renamed = [GRADE_CELLS[grade]] if own else []
         self.faults = 0
 
     def fault(self, name, message):
@@ -261,6 +272,11 @@ class HandoffCheck:
             count = len(token(level).findall(data))
             if count:
                 self.fault(name, f"names {level}, a level of revision {self.revision} ({count} occurrence{'s' if count != 1 else ''})")
+        for renamed in self.renamed:
+            count = len(token(renamed).findall(data))
+            if count:
+                self.fault(name, f"names {renamed}, the RTL's top that revision {self.revision} hands off as {self.cell} "
+                                 f"({count} occurrence{'s' if count != 1 else ''})")
 
     def one_name(self, name, what, found):
         """found: the names that the file gives where its kind names the cell."""
@@ -278,6 +294,9 @@ class HandoffCheck:
                   + (f", {len(empty)} placed without one ({' '.join(empty)})" if empty else ""))
         if self.other in defined or self.other in placed:
             self.fault(name, f"has a cell {self.other}, the other grade's cell")
+        for renamed in self.renamed:
+            if renamed in defined or renamed in placed:
+                self.fault(name, f"has a cell {renamed}, the RTL's top that revision {self.revision} hands off as {self.cell}")
 
     def check_text(self, name, path):
         with open(path, "rb") as handle:
@@ -291,7 +310,7 @@ class HandoffCheck:
         elif kind == ".lef":
             macros = re.findall(r"(?m)^\s*MACRO\s+(\S+)\s*$", text)
             foreign = re.findall(r"(?m)^\s*FOREIGN\s+(\S+)", text)
-            ends = [end for end in re.findall(r"(?m)^\s*END\s+(\S+)\s*$", text) if end in macros or end in (self.cell, self.other)]
+            ends = [end for end in re.findall(r"(?m)^\s*END\s+(\S+)\s*$", text) if end in macros or end in [self.cell, self.other] + self.renamed]
             good = self.one_name(name, "MACRO", macros)
             good = self.one_name(name, "FOREIGN", foreign) and good
             good = self.one_name(name, "END of the macro", ends) and good
@@ -380,12 +399,16 @@ class HandoffCheck:
         for name in handoff_names(self.other):
             if name not in names and os.path.exists(os.path.join(self.folder, name)):
                 self.fault(name, f"a file of the other grade's cell {self.other} is in the folder")
+        for renamed in self.renamed:
+            for name in handoff_names(renamed):
+                if name not in names and os.path.exists(os.path.join(self.folder, name)):
+                    self.fault(name, f"a file named after {renamed}, the RTL's top, is in the folder")
 
 
 def main():
     if (len(sys.argv) not in (3, 4) or sys.argv[1] not in GRADE_CELLS
-            or sys.argv[1] not in REVISIONS.get((sys.argv[3:] or [""])[0], ())):
-        print(f"usage: handoff_grade.py {'|'.join(GRADE_CELLS)} FOLDER [{'|'.join(name for name in REVISIONS if name)}]")
+            or sys.argv[1] not in HANDOFF_REVISIONS.get((sys.argv[3:] or [""])[0], ())):
+        print(f"usage: handoff_grade.py {'|'.join(GRADE_CELLS)} FOLDER [{'|'.join(name for name in HANDOFF_REVISIONS if name)}]")
         print("HANDOFF GRADE FAIL: no grade and folder, or a revision that the grade does not have")
         return 1
     grade, folder = sys.argv[1], sys.argv[2]
@@ -398,7 +421,7 @@ def main():
     if check.faults:
         print(f"HANDOFF GRADE FAIL: {folder} at grade {grade}, {check.faults} fault{'s' if check.faults != 1 else ''}")
         return 1
-    print(f"HANDOFF GRADE PASS: {folder} names {check.cell} in all 16 files and never {' or '.join([check.other] + check.levels)}, "
+    print(f"HANDOFF GRADE PASS: {folder} names {check.cell} in all 16 files and never {' or '.join([check.other] + check.levels + check.renamed)}, "
           f"and its clk minimum_period fits grade {grade}{f' in revision {revision}' if revision else ''}")
     return 0
 

@@ -1,7 +1,9 @@
 """Pins and outline of a block abstract against a reference abstract of the
-same cell (make REVISION=lp check-handoff-lef-lp).
+same cell (make REVISION=lp check-handoff-lef-lp), or of a resized
+derivative of that cell (make REVISION=compact check-handoff-lef-compact).
 
     python3 checks/lef_pins.py REFERENCE_LEF LEF
+    python3 checks/lef_pins.py --resized CELL REFERENCE_LEF LEF
 
 A block laid out anew gets new obstructions, so its LEF cannot equal the
 released one byte for byte, but a drop-in replacement must keep everything
@@ -12,6 +14,19 @@ PIN: the same names in the same order, the same DIRECTION, USE and SHAPE,
 and in each PORT the same layers with the same RECT and POLYGON shapes in
 the same order, coordinates compared as exact decimals. The OBS section is
 read but not compared.
+
+A resized derivative (--resized) is no drop-in replacement: it has its own
+cell name and outline, and its pins sit elsewhere along the edges. It must
+still abut itself in a row as the reference does. The MACRO must be CELL,
+FOREIGN must name CELL with the reference's other values, and the SIZE may
+differ; the header, the other MACRO statements, the pin names and their
+order, DIRECTION, USE and SHAPE are compared as above. Each signal pin must
+have the reference's layers and shapes, moved as a whole, and lie on the
+same side of the die at the same distance from that edge. Each east pin must
+sit exactly at the offset of its west partner, the west pin that has the
+same height, layers and shapes in the reference: the same y, and as far
+inside the east edge as the partner is inside the west edge. Supply pins
+keep their layers, and every pin shape must lie inside the die.
 
 The LEF is read one statement a line, as the layout tool writes it. A line
 that is none of the statements above, a second MACRO or a section that is
@@ -229,7 +244,18 @@ class Comparison:
             self.fault("MACRO", f"{candidate.macro}, expected {reference.macro}")
         self.statements(f"MACRO {candidate.macro}", MACRO_COMPARED, reference.macro_statements, candidate.macro_statements)
 
-        # Names and their order first, then each pin that both have
+        self.pin_order()
+        found_pins = {pin.name: pin for pin in candidate.pins}
+        for expected in reference.pins:
+            found = found_pins.get(expected.name)
+            if found is None:
+                continue
+            self.statements(f"PIN {expected.name}", PIN_COMPARED, expected.statements, found.statements)
+            self.ports(expected.name, expected.ports, found.ports)
+
+    def pin_order(self):
+        """Names and their order; the pins that both have are compared after."""
+        reference, candidate = self.reference, self.candidate
         expected_names = [pin.name for pin in reference.pins]
         found_names = [pin.name for pin in candidate.pins]
         missing = [name for name in expected_names if name not in found_names]
@@ -249,21 +275,215 @@ class Comparison:
             else:
                 self.fault(f"PIN {common_found[index]}", f"at place {index + 1} among the common pins, where the reference has {common_expected[index]}")
 
-        found_pins = {pin.name: pin for pin in candidate.pins}
-        for expected in reference.pins:
-            found = found_pins.get(expected.name)
+
+# Resized derivative
+
+SIDES = ("west", "east", "south", "north")
+SUPPLY_USES = ([["POWER"]], [["GROUND"]])
+
+
+def coordinates(item):
+    """The coordinates of a RECT or POLYGON, after its kind and MASK."""
+    return list(item[3:] if item[1:2] == ("MASK",) else item[1:])
+
+
+def plain(value):
+    """A decimal without trailing zeros or exponent: 0.000 is 0, 105.600 is 105.6."""
+    return format(value.normalize(), "f")
+
+
+def relative(item, x, y):
+    """The shape with its coordinates taken from the point x y."""
+    head = item[:len(item) - len(coordinates(item))]
+    return head + tuple(value - (y if index % 2 else x) for index, value in enumerate(coordinates(item)))
+
+
+def bounds(items):
+    values = [coordinates(item) for item in items]
+    xs = [value for numbers in values for value in numbers[0::2]]
+    ys = [value for numbers in values for value in numbers[1::2]]
+    return min(xs), min(ys), max(xs), max(ys)
+
+
+class Placed:
+    """A pin in its die: its box, its shapes moved to the box's lower left
+    corner, its nearest edge and the distance to it."""
+
+    def __init__(self, pin, width, height):
+        self.pin = pin
+        items = [item for port in pin.ports for _, shapes in port for item in shapes]
+        self.box = bounds(items) if items else None
+        self.layers = [layer for port in pin.ports for layer, _ in port]
+        self.form = None
+        self.side = None
+        self.gap = None
+        if self.box is None:
+            return
+        x1, y1, x2, y2 = self.box
+        self.form = [[(layer, [relative(item, x1, y1) for item in shapes]) for layer, shapes in port] for port in pin.ports]
+        gaps = dict(zip(SIDES, (x1, width - x2, y1, height - y2)))
+        nearest = min(gaps.values())
+        sides = [side for side in SIDES if gaps[side] == nearest]
+        if len(sides) == 1:
+            self.side, self.gap = sides[0], nearest
+
+    def outside(self, width, height):
+        """The first shape that leaves the die, or None."""
+        for port in self.pin.ports:
+            for layer, shapes in port:
+                for item in shapes:
+                    x1, y1, x2, y2 = bounds([item])
+                    if x1 < 0 or y1 < 0 or x2 > width or y2 > height:
+                        return f"{layer} {shape_text(item)}"
+        return None
+
+    def where(self):
+        return f"{self.side} side {plain(self.gap)} um inside the edge"
+
+
+def die_size(abstract, where, comparison):
+    """SIZE as two positive decimals, or None with a fault."""
+    values = abstract.macro_statements.get("SIZE", [])
+    if len(values) != 1 or len(values[0]) != 3 or values[0][1] != "BY":
+        comparison.fault(where, f"SIZE {statement_text(values)}, expected one SIZE width BY height")
+        return None
+    try:
+        width, height = Decimal(values[0][0]), Decimal(values[0][2])
+    except InvalidOperation:
+        comparison.fault(where, f"SIZE {statement_text(values)} is not two numbers")
+        return None
+    if width <= 0 or height <= 0:
+        comparison.fault(where, f"SIZE {statement_text(values)} is not a die")
+        return None
+    return width, height
+
+
+class ResizedComparison(Comparison):
+    def __init__(self, reference, candidate, cell):
+        super().__init__(reference, candidate)
+        self.cell = cell
+        self.counts = {}
+
+    def run(self):
+        reference, candidate = self.reference, self.candidate
+        self.statements("header", HEADER_COMPARED, reference.header, candidate.header)
+        self.statements("UNITS", (), reference.units, candidate.units)
+        if candidate.macro != self.cell:
+            self.fault("MACRO", f"{candidate.macro}, expected {self.cell}")
+        expected = dict(reference.macro_statements)
+        expected["FOREIGN"] = [[self.cell] + values[1:] for values in reference.macro_statements.get("FOREIGN", [])]
+        expected.pop("SIZE", None)
+        found = {key: values for key, values in candidate.macro_statements.items() if key != "SIZE"}
+        self.statements(f"MACRO {candidate.macro}", [key for key in MACRO_COMPARED if key != "SIZE"], expected, found)
+        for abstract in (reference, candidate):
+            if abstract.macro_statements.get("ORIGIN", [["0", "0"]]) != [["0", "0"]]:
+                self.fault(f"MACRO {abstract.macro}", f"ORIGIN {statement_text(abstract.macro_statements['ORIGIN'])} in {abstract.path}; "
+                                                      "the die is taken to start at 0 0")
+        reference_die = die_size(reference, f"MACRO {reference.macro} in {reference.path}", self)
+        candidate_die = die_size(candidate, f"MACRO {candidate.macro}", self)
+        self.pin_order()
+        if reference_die is None or candidate_die is None:
+            return
+        self.dies = reference_die, candidate_die
+
+        expected_pins = {pin.name: Placed(pin, *reference_die) for pin in reference.pins}
+        found_pins = {pin.name: Placed(pin, *candidate_die) for pin in candidate.pins}
+        partners = self.partners(expected_pins)
+
+        # Each pin on its own, then each east pin against its partner
+        for name, expected in expected_pins.items():
+            found = found_pins.get(name)
             if found is None:
                 continue
-            self.statements(f"PIN {expected.name}", PIN_COMPARED, expected.statements, found.statements)
-            self.ports(expected.name, expected.ports, found.ports)
+            self.statements(f"PIN {name}", PIN_COMPARED, expected.pin.statements, found.pin.statements)
+            if expected.pin.statements.get("USE") in SUPPLY_USES:
+                self.supply(name, expected, found)
+            else:
+                self.signal(name, expected, found, checked_by_partner=name in partners)
+            shape = found.outside(*candidate_die)
+            if shape:
+                self.fault(f"PIN {name}", f"shape {shape} leaves the die 0 0 {candidate_die[0]} {candidate_die[1]}")
+        for east, west in partners.items():
+            if east in found_pins and west in found_pins:
+                self.partner(found_pins[east], found_pins[west])
+        self.counts["pairs"] = len(partners)
+
+    def partners(self, pins):
+        """East pin to west pin of the reference that abut in a row."""
+        partners = {}
+        for name, pin in pins.items():
+            if pin.side != "east" or pin.pin.statements.get("USE") in SUPPLY_USES:
+                continue
+            matches = [other for other, candidate in pins.items()
+                       if candidate.side == "west" and candidate.gap == pin.gap and candidate.box[1] == pin.box[1] and candidate.form == pin.form]
+            if len(matches) != 1:
+                self.fault(f"PIN {name}", f"{len(matches)} west partners in the reference {self.reference.path}, expected 1")
+                continue
+            partners[name] = matches[0]
+        return partners
+
+    def signal(self, name, expected, found, checked_by_partner):
+        if expected.side is None:
+            self.fault(f"PIN {name}", f"no shapes or no single nearest edge in the reference {self.reference.path}")
+            return
+        if found.box is None:
+            self.fault(f"PIN {name}", "no shapes")
+            return
+        if found.form != expected.form:
+            found_text = "; ".join(f"{layer} {shape_text(item)}" for port in found.form for layer, shapes in port for item in shapes)
+            expected_text = "; ".join(f"{layer} {shape_text(item)}" for port in expected.form for layer, shapes in port for item in shapes)
+            self.fault(f"PIN {name}", f"layers and shapes from its lower left corner are {found_text}, expected {expected_text}")
+        self.counts[expected.side] = self.counts.get(expected.side, 0) + 1
+        # An east pin is held to its partner instead
+        if checked_by_partner:
+            return
+        if (found.side, found.gap) != (expected.side, expected.gap):
+            found_where = found.where() if found.side else "with no single nearest edge"
+            self.fault(f"PIN {name}", f"on the {found_where}, expected the {expected.where()}")
+
+    def partner(self, east, west):
+        if east.box is None or west.box is None:
+            return
+        faults = []
+        if east.box[1] != west.box[1]:
+            faults.append(f"at y {plain(east.box[1])}, its west partner {west.pin.name} at y {plain(west.box[1])}")
+        if east.side != "east" or east.gap != west.gap:
+            east_where = east.where() if east.side else "with no single nearest edge"
+            faults.append(f"on the {east_where}, its west partner {west.pin.name} on the {west.where()}")
+        if east.form != west.form:
+            faults.append(f"its layers or shapes differ from those of its west partner {west.pin.name}")
+        if faults:
+            self.fault(f"PIN {east.pin.name}", "; ".join(faults))
+
+    def supply(self, name, expected, found):
+        if found.layers != expected.layers:
+            self.fault(f"PIN {name}", f"LAYER {' '.join(found.layers) or 'none'}, expected {' '.join(expected.layers)}")
+        shapes = sum(len(shapes) for port in found.pin.ports for _, shapes in port)
+        if not shapes:
+            self.fault(f"PIN {name}", "no shapes")
+        self.counts.setdefault("supply", []).append(f"{name} {shapes} on {' '.join(sorted(set(found.layers)))}")
+
+    def summary(self):
+        (reference_width, reference_height), (width, height) = self.dies
+        sides = ", ".join(f"{self.counts[side]} {side}" for side in SIDES if side in self.counts)
+        return (f"LEF PINS PASS: {self.candidate.path} is MACRO {self.cell}, SIZE {width} BY {height} against {reference_width} BY {reference_height}, "
+                f"keeps the other MACRO statements of {self.reference.path} and its {len(self.reference.pins)} pins in order, "
+                f"the signal pins' layers, shapes, sides and distances from the edge ({sides}), "
+                f"every east pin at its west partner's offset ({self.counts['pairs']} pairs), "
+                f"the supply pins' layers ({', '.join(self.counts.get('supply', []))}), every pin inside the die "
+                f"(OBS not compared: {self.candidate.obstruction_shapes} shapes, reference {self.reference.obstruction_shapes})")
 
 
 def main():
-    if len(sys.argv) != 3:
-        print("usage: lef_pins.py REFERENCE_LEF LEF")
+    arguments = sys.argv[1:]
+    cell = None
+    if arguments[:1] == ["--resized"]:
+        cell, arguments = (arguments[1:2] or [""])[0], arguments[2:]
+    if len(arguments) != 2 or cell == "":
+        print("usage: lef_pins.py [--resized CELL] REFERENCE_LEF LEF")
         print("LEF PINS FAIL: no reference and LEF")
         return 1
-    reference_path, candidate_path = sys.argv[1:3]
+    reference_path, candidate_path = arguments
     try:
         reference = read_lef(reference_path)
         candidate = read_lef(candidate_path)
@@ -276,18 +496,20 @@ def main():
         print(f"LEF PINS FAIL: {candidate_path} against {reference_path}, the reference has no pins")
         return 1
 
-    comparison = Comparison(reference, candidate)
+    comparison = ResizedComparison(reference, candidate, cell) if cell else Comparison(reference, candidate)
     comparison.run()
     if comparison.faults:
         print(f"LEF PINS FAIL: {candidate_path} against {reference_path}, {comparison.faults} fault{'s' if comparison.faults != 1 else ''}")
         return 1
+    if cell:
+        print(comparison.summary())
+        return 0
     size = statement_text(reference.macro_statements.get("SIZE"))
     shapes = sum(pin.shape_count() for pin in reference.pins)
     print(f"LEF PINS PASS: {candidate_path} keeps MACRO {reference.macro}, SIZE {size} and the other MACRO statements of {reference_path}, "
           f"and its {len(reference.pins)} pins in order with {shapes} shapes "
           f"(OBS not compared: {candidate.obstruction_shapes} shapes, reference {reference.obstruction_shapes})")
     return 0
-
 
 if __name__ == "__main__":
     sys.exit(main())

@@ -5,8 +5,9 @@ configuration or the pair's flow takes a block of the other grade
     python3 checks/pair_grade.py GRADE CONFIG VIEW_LIB...
 
 GRADE is the pair's grade, 1067 or 1200 as in flow/grades.mk, and the
-environment's CHECK_REVISION its revision (empty, eco1 or lp, whose folders
-end in _eco1 or _lp; lp exists at 1067 only); CONFIG its
+environment's CHECK_REVISION its revision (empty, eco1, lp or compact, whose
+folders end in _eco1, _lp or _compact; lp and compact exist at 1067 only);
+CONFIG its
 sign-off configuration (signoff/pastelle_pair.toml, signoff/pastelle_pair_1200.toml);
 VIEW_LIB the block's Liberty files that the pair's flow reads
 (build/<block>/views/<block>_{ss,tt,ff}.lib, PAIR_BLOCK_LIBS in flow/pair/pair.mk).
@@ -29,8 +30,9 @@ VIEW_LIB the block's Liberty files that the pair's flow reads
             are the block's _ss, _tt and _ff files
   power     [power] macro_mw.pastelle_sa equals block_power_mw as the pair's
             flow reads it from flow/pair/settings.tcl (1067) or
-            flow/pair/settings_1200.tcl (1200), or flow/pair/settings_lp.tcl in
-            revision lp, which source settings.tcl and must set block_power_mw
+            flow/pair/settings_1200.tcl (1200), or flow/pair/settings_lp.tcl or
+            settings_compact.tcl in revisions lp and compact, which source
+            settings.tcl and must set block_power_mw
             again, or they would keep the 1.067 GHz release figure
 
 A missing file, section or value, or a Liberty file that cannot be parsed, is
@@ -45,7 +47,7 @@ import tomllib
 
 # The shared Liberty reader is imported without leaving compiled files in checks/
 sys.dont_write_bytecode = True
-from handoff_grade import REPOSITORY, REVISIONS, CheckError, GRADE_CELLS, clk_minimum_period, grade_period, liberty_corner, read_liberty
+from handoff_grade import REPOSITORY, HANDOFF_REVISIONS as REVISIONS, CheckError, GRADE_CELLS, clk_minimum_period, grade_period, liberty_corner, read_liberty
 
 # The block's cell, the same at both grades (TOP in flow/grades.mk)
 MACRO = "pastelle_sa"
@@ -53,7 +55,7 @@ MACRO = "pastelle_sa"
 GRADE_PAIRS = {"1067": "pastelle_pair", "1200": "pastelle_pair_1200"}
 GRADE_SETTINGS = {"1067": "flow/pair/settings.tcl", "1200": "flow/pair/settings_1200.tcl"}
 # A revision whose block power differs has pair settings of its own
-REVISION_SETTINGS = {"lp": "flow/pair/settings_lp.tcl"}
+REVISION_SETTINGS = {"lp": "flow/pair/settings_lp.tcl", "compact": "flow/pair/settings_compact.tcl"}
 CONFIG_CORNERS = {"slow": "ss", "typical": "tt", "fast": "ff"}
 REVISION = os.environ.get("CHECK_REVISION", "")
 if REVISION in REVISION_SETTINGS:

@@ -26,7 +26,29 @@ foreach name {signal_layers clock_layers} {
   }
 }
 if {$supply_pin_layer ne "M7"} { fault "supply pins on $supply_pin_layer, not M7" }
-if {abs($start_utilization - 0.54) > 1e-6} { fault "start utilization $start_utilization, not 0.54" }
+
+# Floorplan targets by starting utilization. At 0.54 the die is sized from
+# the cell area, so the floorplan lands within a point of it. At 0.70 the
+# chip fixes the die, and utilization follows synthesis inside two points
+# (about 470 um2 of cells in the 108.432 x 218.16 um core).
+set floorplan_targets {
+  0.54 {outline {} band 0.01}
+  0.70 {outline {110.592 221.184} band 0.02}
+}
+set target {}
+foreach {utilization values} $floorplan_targets {
+  if {abs($start_utilization - $utilization) < 1e-6} {
+    set target [dict merge [dict create utilization $utilization] $values]
+  }
+}
+if {$target eq {}} {
+  fault "start utilization $start_utilization has no floorplan target"
+} elseif {[dict get $target outline] ne {}} {
+  lassign [dict get $target outline] outline_width outline_height
+  if {abs($die_width - $outline_width) > 1e-6 || abs($die_height - $outline_height) > 1e-6} {
+    fault "settings give a die of $die_width x $die_height um, not the chip's $outline_width x $outline_height um"
+  }
+}
 
 # Starting utilization, from the floorplan before scan and taps
 proc cell_area {block} {
@@ -55,7 +77,13 @@ if {$floorplan_only} {
   lassign [cell_area $block] standard memory
   set start [expr {($standard + $memory) / $core_area}]
   puts [format "start utilization %.3f (cells %.0f um2, memories %.0f um2, core %.0f um2)" $start $standard $memory $core_area]
-  if {abs($start - 0.54) > 0.01} { fault [format "start utilization %.3f, not 0.54" $start] }
+  if {$target ne {}} {
+    set wanted [dict get $target utilization]
+    set band [dict get $target band]
+    if {abs($start - $wanted) > $band + 1e-9} {
+      fault [format "start utilization %.3f, outside %.2f +- %.2f" $start $wanted $band]
+    }
+  }
 }
 
 # Outline: a rectangle whose width is half its height
@@ -64,6 +92,10 @@ puts [format "core %.3f x %.3f um, width/height %.4f" [microns [$core dx]] [micr
 if {abs($ratio - 0.5) > 0.005} { fault [format "core width/height %.4f, not 0.5" $ratio] }
 if {2 * [$die dx] != [$die dy]} {
   fault [format "die %.3f x %.3f um, not exactly 1:2" [microns [$die dx]] [microns [$die dy]]]
+}
+puts [format "die %.3f x %.3f um, settings %.3f x %.3f um" [microns [$die dx]] [microns [$die dy]] $die_width $die_height]
+if {[$die dx] != [ord::microns_to_dbu $die_width] || [$die dy] != [ord::microns_to_dbu $die_height]} {
+  fault [format "die %.3f x %.3f um, not the settings' %.3f x %.3f um" [microns [$die dx]] [microns [$die dy]] $die_width $die_height]
 }
 
 # Die width on the grid of the site and every vertical pitch up to M7, so
@@ -123,6 +155,44 @@ foreach inst $memories {
     }
   }
   if {$intruders} { fault "$intruders cells inside the keep-out of $name" }
+}
+
+# Rows beside memories: none, or at least min_row_width wide. A gap of up to
+# 0.3 um between keep-outs is an abutment and holds no row.
+set least_row [ord::microns_to_dbu $min_row_width]
+set abutment [ord::microns_to_dbu 0.3]
+set narrowest {}
+foreach inst $memories {
+  set box [$inst getBBox]
+  set west [expr {[$box xMin] - $halo - [$core xMin]}]
+  set east [expr {[$core xMax] - [$box xMax] - $halo}]
+  foreach other $memories {
+    if {$other eq $inst} continue
+    set other_box [$other getBBox]
+    if {[$other_box yMin] >= [$box yMax] + $halo || [$other_box yMax] <= [$box yMin] - $halo} continue
+    if {[$other_box xMax] <= [$box xMin]} {
+      set west [expr {min($west, [$box xMin] - [$other_box xMax] - 2 * $halo)}]
+    }
+    if {[$other_box xMin] >= [$box xMax]} {
+      set east [expr {min($east, [$other_box xMin] - [$box xMax] - 2 * $halo)}]
+    }
+  }
+  foreach side {west east} {
+    set row [set $side]
+    if {$row <= $abutment} continue
+    if {$narrowest eq {} || $row < [lindex $narrowest 0]} {
+      set narrowest [list $row [$inst getName] $side]
+    }
+    if {$row < $least_row} {
+      fault [format "memory %s leaves a row of %.3f um on its %s side, under %.1f um" [$inst getName] [microns $row] $side $min_row_width]
+    }
+  }
+}
+if {$narrowest eq {}} {
+  fault "no row beside any memory"
+} else {
+  lassign $narrowest row name side
+  puts [format "narrowest row beside a memory %.3f um, %s of %s" [microns $row] $side $name]
 }
 
 # Pins: west and east partners at one height and layer, north pins on the north edge

@@ -1,8 +1,10 @@
 # Hand-off views of the block in one folder, with a manifest. The files are
-# named after HANDOFF_CELL, the grade's cell, in every revision. The release
-# of the 1.067 GHz grade hands off the block's views as they are, in
-# build/handoff. Every other hand-off (build/handoff_1200, build/handoff_eco1,
-# build/handoff_1200_eco1, build/handoff_lp) copies each file through
+# named after HANDOFF_CELL (flow/grades.mk): the grade's cell in the release,
+# eco1 and lp, and the revision's own cell in compact (pastelle_sa_compact),
+# while the netlist's top stays TOP. The release of the 1.067 GHz grade hands
+# off the block's views as they are, in build/handoff. Every other hand-off
+# (build/handoff_1200, build/handoff_eco1, build/handoff_1200_eco1,
+# build/handoff_lp, build/handoff_compact) copies each file through
 # scripts/handoff_rename.py, which names the cell HANDOFF_CELL where the
 # block's views name TOP, sets clk's minimum_period in the Liberty files to
 # the grade's period (CLK_PERIOD_PS), and fails unless it finds each name

@@ -9,7 +9,9 @@ once were merged, and the plan was fixed as below. Rows R1 to R9 come from
 that review. Rows C1 to C3 come from a second review of the resets and port
 budgets of *Pastelle-SA specification*, and any later change to the
 architecture gets rows in the same way. Rows S1 to S7, in section "Speed grade
-1.2 GHz", come from the review of the second speed grade.
+1.2 GHz", come from the review of the second speed grade. The rows C1 to C5
+of section "Area derivative, revision compact (release 1.4)" belong to that
+section and are distinct from the rows C1 to C3 above.
 
 Each row names the test or run that must show the fix. The budgets that held
 under review were the outline of about 126 x 252 um at 54% (the released die
@@ -450,3 +452,89 @@ power of the eco1 block before any change, and record 034 the lp runs.
        to LVT only, and no RVT cell is used.
      - ``make REVISION=lp check-spares-lp`` and ``check-vt-share`` on
        ``pastelle_sa_lp``.
+
+Area derivative, revision compact (release 1.4)
+-----------------------------------------------
+
+The plan's section on revision compact was given with the requirements, the
+earlier plan and the project as released to one reviewer who had no part in
+it, and the plan was then fixed as below. Record 036 gives the compact runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - C1
+     - The plan split the release into one run from a clean checkout for
+       each grade. Neither run rebuilds every level, and the design counts
+       as signed off only when one ``make signoff`` passes at every level.
+       Queuing compact behind lp in the third lane of run 035 does not fit
+       either, because that lane already took lp's block (61 minutes) and
+       pair (129 minutes) alone.
+     - high
+     - One ``make signoff`` of all twelve levels, its lanes rebalanced from
+       the time and memory of each level's steps in run 035 to end in about
+       5.5 h, started at the beginning of a working session. Runs limited
+       to some grades or revisions serve development only.
+     - The release 1.4 make signoff record, with its time and memory peak.
+   * - C2
+     - The outline rule rounded up from the synthesized area, so 49 um² more
+       cells than estimated (7,297 against 7,248 um²) gave a die of 65 steps
+       and 25,232 um², above the locked 24,470 um². The fallback also spoke
+       of an outline that signs off, which no larger die can do under that
+       limit.
+     - high
+     - The target is the outline that the chip asks for, 110.592 x
+       221.184 um, with the starting utilization stated from the first
+       synthesis. A fallback outline keeps the locked goal and is listed as
+       missing it, so that level stays open and is not signed off.
+     - The size and goals items of sign-off on ``pastelle_sa_compact``, and
+       ``make REVISION=compact check-targets-floorplan`` in CI, which holds
+       the die to exactly the settings' 110.592 x 221.184 um and the
+       starting utilization within 0.70 +- 0.02.
+   * - C3
+     - The north band has three gaps: the coordinate channel, the gap from
+       the index RF to feature RAM 0 with the north pins, and the feature
+       channel, about 20.0, 23.8 and 20.0 um in the release. The new core
+       leaves 49.9 um for them, so channels of 20 um leave a middle gap of
+       9.9 um, under the 14 um row minimum, and the released memory
+       placement stops on channels too narrow for a halo above 1.28 um.
+     - medium
+     - The index RF abuts feature RAM 0, whose facing edges carry no pins.
+       Two channels of about 24.9 um remain, and the north pins move into
+       the coordinate channel.
+     - ``make REVISION=compact check-targets-floorplan`` and
+       ``check-targets`` (rows beside memories at least 14 um, keep-outs,
+       pin sides), which fail on a floorplan with a 10 um row
+       (``tests/cases/narrow_row.tcl``). The narrowest row in run 036 is
+       20.9 um.
+   * - C4
+     - The middle band falls from about 67 to 40 um high and loses about half
+       its standard-cell area (8,239 to 4,320 um²), the other bands about a
+       fifth. At the release's average density its cells fill it to about
+       82%, before the halos and the escapes of the 424 side pins. The
+       plan's block average of 62% hid this.
+     - medium
+     - The placed cell area of lp by band is measured before the first
+       trial, and units move out of the middle band (the gather into the
+       north channels, pooling and the result buffer above the east weight
+       RAM) until no band stands well above the average.
+     - The area-by-band tables of record 036 (``compact/area_by_band.tcl``),
+       and the routing demand by layer at global route (``make
+       REVISION=compact trial``, ``compact/congestion_map.py``).
+   * - C5
+     - The plan put the rise in power density at 27%, from the whole core.
+       The standard-cell area outside the macros falls from about 20,900 to
+       14,500 um², so the density where the drop arises rises about 44%,
+       and lp's 0.29% becomes about 0.42%.
+     - low
+     - The figure is corrected. The block's limit of 1% still holds with
+       margin.
+     - Sign-off's ir item on ``pastelle_sa_compact``: 0.27% in run 036,
+       below the corrected 0.42%, because the cells draw no more in all and
+       every part of the smaller core lies closer to the M7 pins.

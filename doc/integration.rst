@@ -42,7 +42,10 @@ Each grade also comes in revision eco1 (release 1.2), whose hand-off is in
 ``build/handoff_eco1/`` or ``build/handoff_1200_eco1/`` under the same cell
 name, with the release's LEF (section "Revision eco1"). The 1.067 GHz grade
 also comes in revision lp (release 1.3), built for power, in
-``build/handoff_lp/`` (section "Revision lp").
+``build/handoff_lp/`` (section "Revision lp"), and in revision compact
+(release 1.4), the lp block in a smaller outline, handed off as the cell
+``pastelle_sa_compact`` in ``build/handoff_compact/`` (section "Revision
+compact").
 
 Outline and abutment
 --------------------
@@ -64,7 +67,8 @@ between M4 and M6. Every pin is 0.24 um deep. The heights below are read
 from the block's LEF. They did not change with the new outline, because the
 core and its rows kept their place and the extra 0.432 um of height went to
 the north margin. The 1.2 GHz block has the same outline and places its pins
-with the same settings, at the same heights.
+with the same settings, at the same heights. Revision compact has a different
+outline and pin positions (section "Revision compact").
 
 =========================================  =====  ==============  ================
 signals (west input, east output)          pins   layers          height (um)
@@ -500,6 +504,132 @@ SLVT share                   7.7%              2.0%
 The lp pair, ``pastelle_pair_lp``, draws the lp block's 32.6 mW for each
 instance, and its flat timing across the shared edge passes at 937.5 ps
 with 30 ps of skew either way (hold +58.3 ps at FF).
+
+Revision compact (release 1.4)
+------------------------------
+
+Revision compact is the lp block laid out in a smaller outline, 110.592 x
+221.184 um, for a chip that needs its 16 instances in less area. Its ports
+behave exactly as lp's, so the same beats give the same results and status
+in the same cycles, and it keeps lp's SRAMs, scan chains, clock structure
+and timing budgets. Its outline and pin positions differ, so it is no
+drop-in replacement for ``pastelle_sa``, and it is handed off under another
+cell name, ``pastelle_sa_compact``. A row holds compact blocks only, since a
+compact block and a release block side by side would not meet at their
+chain pins.
+
+===========================  ==========================  ==========================
+figure                       ``pastelle_sa``             ``pastelle_sa_compact``
+===========================  ==========================  ==========================
+die                          124.416 x 248.832 um        110.592 x 221.184 um
+steps of the 1.728 um grid   72 x 144                    64 x 128
+row of eight, width          8 x 124.416 = 995.3 um      8 x 110.592 = 884.7 um
+two rows, height             2 x 248.832 = 497.7 um      2 x 221.184 = 442.4 um
+bump pitch of the pair       31.104 um                   27.648 um
+===========================  ==========================  ==========================
+
+The pins keep release 1.1's names, layers, shapes, order and sides, and each
+lies as far inside its edge as in the release. Each east pin sits exactly
+at the offset of its west partner, so compact blocks abut as the release's
+do: the next instance of a row goes 110.592 um further east, at the same y
+and in orientation R0. The positions along the edges follow the new
+outline. The side pins stand at mid-height on both edges, in the compact
+block's middle band, and the ten north pins stand in the channel beside the
+coordinate RAM, centred at about x = 30.3 um (run 036). The heights and x
+positions given in sections "Outline and abutment" and "North edge" do not
+apply to this cell, so take them from its LEF.
+
+``make REVISION=compact check-handoff-lef-compact`` compares the hand-off's
+LEF with release 1.1's, which it first checks against the release manifest.
+Every pin must be there in the same order, with the same layers and shapes,
+on the same side and at the same distance from that edge, with each east
+pin at its west partner's offset and every shape inside the die. The check
+fails on a copy with one pin moved up by 0.128 um and on one with an east
+pin moved 0.128 um in from the east edge.
+
+The north pins keep the landing rule of section "North edge", with one
+difference. They stand close together in the channel, and the block's
+router ran a ``scan_en`` wire into the opening over ``rst_n``'s pin, so on
+that pin's layer the opening stops one spacing short of the wire, as in
+the 1.2 GHz grade's abstract. It still spans the pin and one least width
+beyond it.
+
+Compact hand-off
+~~~~~~~~~~~~~~~~
+
+``make REVISION=compact handoff RUN=NNN`` writes the 15 files into
+``build/handoff_compact/``, named after the cell (``pastelle_sa_compact.gds``
+and so on), with a ``revision compact`` line in the manifest. As at 1.2 GHz,
+the cell is renamed in the LEF, the GDS, the netlist, the Liberty views and
+the SPEF, and in the SDC's ``current_design``, as each file is copied. The
+layout in ``build/pastelle_sa_compact/`` keeps the RTL's module name
+``pastelle_sa``. The LEF is the compact pair's abstract
+(``build/pastelle_pair_compact/block/pastelle_sa.lef``) renamed, and the
+Liberty views give ``clk`` 937.5 ps as minimum period at SS, TT and FF.
+``make REVISION=compact check-handoff-grade`` reads every file for the cell
+name, which must be ``pastelle_sa_compact`` and not ``pastelle_sa`` or
+``pastelle_sa_1200``, and each view for the minimum period.
+
+Compact timing and clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets of section "Outline and abutment" hold unchanged. At SS
+the clock insertion of ``clk`` is 246 to 284 ps and its skew 38 ps (run
+036), within the limits of 350 ps and 80 ps. The chip must still deliver
+``clk`` and ``ring_clk`` to neighbouring instances within 30 ps of each
+other. ``make REVISION=compact flat-timing`` links both routed compact
+netlists under ``pastelle_pair_compact`` and times the shared edge at
+937.5 ps. It passes with 30 ps of skew either way, with +46.3 ps of hold at
+FF on the worst edge path, and with 120 ps it fails on 138 hold paths at
+FF, as it must.
+
+===========================  ================  =================
+figure                       lp (run 034)      compact (run 036)
+===========================  ================  =================
+die area                     30,959 um²        24,461 um²
+setup at SS                  +23.4 ps          +23.3 ps
+hold at SS and FF            +10.1 ps          +8.9 ps
+placed cells                 48,028            47,511
+power in the workload        32.62 mW          32.49 mW
+static drop in the block     0.29%             0.27%
+SLVT share                   1.99%             1.69%
+clock insertion, skew at SS  285 ps, 31 ps     284 ps, 38 ps
+===========================  ================  =================
+
+Compact power and bumps
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The compact block draws 32.49 mW in the workload at TT, under the goal of
+42.5 mW and 0.13 mW below lp, so sixteen instances draw about 520 mW. This
+figure and the block's drop rest on the memory views, as in lp. The views
+are typical only, their clock-pin energy gives the 2.60 mW of the gated
+memory clocks, and 2 mW is assumed for each memory, 14 mW of the total.
+Both figures are therefore estimates, and only the logic's share comes from
+the block's cells.
+
+``pastelle_pair_compact`` lays the chip grid of section "Power and the chip
+grid" over two compact blocks, with four columns and eight rows of bumps
+over each block as before. The pitch is now 27.648 um both ways
+(110.592 / 4 and 221.184 / 8), so the first bump centre lies at
+(13.824, 13.824) um from the block's lower-left corner and each rail's
+bumps lie 39.1 um apart on the diagonal. The pads stay 16 um across. For
+example, the first VDD bump of ``u_west`` feeds the VDD straps at x = 11.4
+and 16.6 um, at y = 7.824, 13.824 and 19.824 um.
+``FLOW_SETTINGS=flow/pair/settings_compact.tcl tclsh flow/pair/bumps.tcl``
+prints these points. The pair's sign-off draws 32.5 mW for each instance at
+one point in the middle of its supply pins.
+
+=============================  =========================  =====
+static drop                    figure                     limit
+=============================  =========================  =====
+inside the block               0.27% (run 036)            1%
+chip grid of the pair, VDD     0.77% (run 036)            2%
+chip grid of the pair, VSS     0.78% (run 036)            2%
+=============================  =========================  =====
+
+The pending list names the same three tool rows for
+``pastelle_pair_compact`` as for every other pair, and they mean the same
+for the chip (section "Open items").
 
 Hand-off constraints
 --------------------

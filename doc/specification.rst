@@ -53,9 +53,11 @@ folders and flow settings. ``ring_clk`` is 4 ns and shift mode 10 ns at both
 grades. The constraints read the period of ``clk`` in ps from
 ``CLK_PERIOD_PS``, which make takes from the grade's design file and sign-off
 from the mode variables of the grade's configuration. The module names stay
-``pastelle_sa`` and ``pastelle_pair`` at both grades. Only the hand-off of the
-1.2 GHz grade names its cell ``pastelle_sa_1200`` (*Pastelle-SA integration*,
-section "Hand-off").
+``pastelle_sa`` and ``pastelle_pair`` at both grades and in every revision.
+The hand-off of the 1.2 GHz grade names its cell ``pastelle_sa_1200``
+(*Pastelle-SA integration*, section "Hand-off"), and that of revision compact
+``pastelle_sa_compact`` (section "Revision compact"). Every other hand-off
+keeps ``pastelle_sa``.
 
 Throughput is counted in cycles and is the same at both grades. A centroid
 takes 2,856 cycles on 32 columns, which is 2.68 us at 937.5 ps and 2.38 us at
@@ -191,6 +193,133 @@ back where that slack falls under 20 ps. The LVT cell has the same footprint
 and pins, so no wire changes. No cell is downsized. The functional ECO then
 repairs setup under 20 ps, since the scan-shift hold repair runs in
 between. No RVT cell is used.
+
+Revision compact
+----------------
+
+Revision compact (release 1.4) is the lp block laid out in the smaller
+outline that the chip asks for, 110.592 x 221.184 um, 21% less area than the
+release's 124.416 x 248.832 um. It builds lp's RTL copy in ``build/lp/rtl/``
+unchanged, with lp's layout stages, so its function, pin names and layers,
+memories, scan chains, clock structure, spare cells and power recovery are
+those of revision lp. Only the outline, the placement of the memories and the
+placement settings are new (``compact/``). Since its outline and pin
+positions differ, it cannot replace ``pastelle_sa`` in a row, and it is
+handed off under another cell name, ``pastelle_sa_compact``. Every limit of
+``pastelle_sa_lp`` holds, with the die area (``die_area_um2``) at most
+24,470 um² in place of lp's 31,120 um².
+
+==========================  =====  ======================================  ===============================
+name                        level  design file                             build folder
+==========================  =====  ======================================  ===============================
+``pastelle_sa_compact``     block  ``designs/pastelle_sa_compact.json``    ``build/pastelle_sa_compact/``
+``pastelle_pair_compact``   pair   ``designs/pastelle_pair_compact.json``  ``build/pastelle_pair_compact/``
+==========================  =====  ======================================  ===============================
+
+``make REVISION=compact`` builds the revision, which exists at the 1.067 GHz
+grade only. The pair abuts two compact blocks as the other pairs do.
+
+Outline and core
+~~~~~~~~~~~~~~~~
+
+The chip puts the block on its die grid of 1.728 um and gives it 64 steps by
+128, so the die keeps the release's 1:2 ratio and its place on the tracks:
+
+::
+
+   die width   = 64 x 1.728 um  = 110.592 um
+   die height  = 128 x 1.728 um = 221.184 um
+   die area    = 24,461 um², under the limit of 24,470 um²
+
+The core keeps the release's margin of 1.08 um on the west, east and south
+edges and holds whole groups of eight 0.27 um rows. Across, that leaves
+110.592 - 2 x 1.08 = 108.432 um. Up, 101 groups (808 rows) fit in
+221.184 - 2 x 1.08 um, which gives a core height of 218.160 um, and the
+0.864 um left over goes to the north margin.
+
+The starting utilization is taken from the first synthesis, which is lp's
+byte for byte, with 7,135 um² of standard cells and the 9,163 um² of the
+seven memories::
+
+   start = (7,135 + 9,163) / (108.432 x 218.160) = 16,298 / 23,655 = 68.9%
+
+The release's rule at 0.70 would have drawn a die of 108.864 x 217.728 um,
+so the chip's outline is slightly larger than the rule asks. The floorplan
+check (``make REVISION=compact check-targets-floorplan``) holds the die to
+exactly the settings' 110.592 x 221.184 um and the starting utilization to
+0.70 +- 0.02. A later synthesis outside that band fails the check and does
+not move the outline. If a larger outline were ever needed, it would miss
+the locked die-area goal, and the level would stay open rather than sign
+off.
+
+Floorplan
+~~~~~~~~~
+
+The core is 13.8 um narrower and 28.1 um shorter than the release's, and the
+memories keep their sizes, so the bands of the release keep their order but
+lose room.
+
+- North band, from west to east: the coordinate RAM, the coordinate channel
+  (24.914 um), the index RF abutting feature RAM 0, the feature channel
+  (24.948 um) and feature RAM 1. The facing edges of the RF and feature
+  RAM 0 carry no pins, and the gap of 0.04 um between them only puts the
+  RAM on the site grid. The ten north pins stand in the coordinate channel,
+  centred at about x = 30.3 um, between the pin edges of the coordinate RAM
+  and the RF.
+- South band, as in the release: weight RAMs 0 and 1 stacked at the west
+  edge and weight RAM 2 at the east edge, their pins facing a MAC column of
+  41.9 um.
+- Middle band: the chain buses, with the side pins at mid-height on both
+  edges. The band is about 40 um high, where the release's is about 67 um.
+
+Three gaps in the north band, as in the release, do not fit. The macros
+leave 49.9 um of the core's width, and two channels of 20 um would leave a
+middle gap of 9.9 um, under the 14 um minimum of a row. With two channels
+the narrowest row beside a memory is 20.9 um.
+
+The middle band has 4,102 um² of rows outside the memories and their halos,
+about half of lp's 8,083 um². Left where lp places them, its cells would
+fill it to 90%. The placement density target is therefore 0.72, above the
+68% that the routed cells take of the rows, and the placer spreads the
+middle band's units into their neighbours: pooling into the two north
+channels and requantization into the MAC column. No band then stands more
+than 3 points from the block's average:
+
+====================  ======  ======  ======  ======
+cell density of rows  south   middle  north   block
+====================  ======  ======  ======  ======
+lp's cells (run 035)  63%     90%     53%     68%
+compact (run 036)     66%     64%     63%     65%
+====================  ======  ======  ======  ======
+
+Pooling and the result buffer would be fenced above the east weight RAM if
+the middle band stood well above the average, and run 036 needed no fence.
+``compact/area_by_band.tcl`` reports the area by band, and ``make
+REVISION=compact trial`` runs the stages through the clock tree and global
+routing, so that a floorplan is judged by that area, the routing demand by
+layer and the timing before detailed routing.
+
+Spare grid
+~~~~~~~~~~
+
+The spare grid is lp's, seven columns and fourteen rows over the core, so
+its pitch shrinks with the core to 15.490 x 15.583 um. In a cell full of
+rows every point is then within (15.490 + 15.583) / 2 = 15.5 um of its
+group, and the 20 um bound of revision lp holds as before. The memories
+leave 65 of the 98 grid cells with a group, 520 spare cells and 65 tie
+cells, or 1.09% of the standard cells.
+
+Power and clocks
+~~~~~~~~~~~~~~~~
+
+The cells draw about what they draw in lp, but the standard-cell area
+outside the macros falls from about 20,900 to 14,500 um², so the power
+density where the drop arises rises by about 44%. From lp's 0.29%, the
+static drop in the block is estimated at about 0.42%, well within the 1%
+of the block. Run 036 gives 0.27%, lower still, because every part of the
+smaller core lies closer to the M7 supply pins. The clock trees keep the
+structure of lp and reach the far corners with the same insertion, 284 ps
+at SS in run 036 against lp's 285 ps.
 
 Units and data flow
 -------------------
@@ -549,6 +678,8 @@ rounded to the row and site grid, and fixed at RTL freeze. The released die is
 is a multiple of 1.728 um, the least common multiple of the site width and the
 M1, M3, M5 and M7 pitches, so that abutted instances all sit on the same
 tracks. The derivation is in *013: RTL freeze*, section "Changes after freeze".
+Revision compact has a smaller outline, which the chip sets, and a
+floorplan to match (section "Revision compact").
 
 The floorplan follows the data flow in three bands.
 

@@ -44,6 +44,21 @@ pastelle_pair_1200_eco1,setup_slack_ns,-0.212832
 pastelle_pair_1200_eco1,synth_cells,2
 pastelle_pair_1200_eco1,timed_endpoints,1280
 pastelle_pair_1200_eco1,wire_length_um,639.411
+pastelle_pair_compact,bench_cycles,48522
+pastelle_pair_compact,bench_mac_columns,32
+pastelle_pair_compact,cell_area_um2,1.3122
+pastelle_pair_compact,core_area_um2,836.076
+pastelle_pair_compact,die_area_um2,49937.6
+pastelle_pair_compact,excepted_endpoints,8
+pastelle_pair_compact,exceptions,4
+pastelle_pair_compact,hold_slack_ns,-0.210829
+pastelle_pair_compact,max_delays_ns,0.9375
+pastelle_pair_compact,period_ns,0.9375
+pastelle_pair_compact,power_mw,65.0163
+pastelle_pair_compact,setup_slack_ns,-0.171128
+pastelle_pair_compact,synth_cells,2
+pastelle_pair_compact,timed_endpoints,1280
+pastelle_pair_compact,wire_length_um,589.014
 pastelle_pair_eco1,bench_cycles,48522
 pastelle_pair_eco1,bench_mac_columns,32
 pastelle_pair_eco1,cell_area_um2,1.3122
@@ -128,6 +143,24 @@ pastelle_sa_1200_eco1,setup_slack_ns,0.035481
 pastelle_sa_1200_eco1,synth_cells,40302
 pastelle_sa_1200_eco1,timed_endpoints,60958
 pastelle_sa_1200_eco1,wire_length_um,458505
+pastelle_sa_compact,bench_centroid_cycles,2856
+pastelle_sa_compact,bench_cycles,30424
+pastelle_sa_compact,bench_mac_columns,32
+pastelle_sa_compact,bench_tile_load_cycles,705
+pastelle_sa_compact,cell_area_um2,8982.14
+pastelle_sa_compact,centroid_cycles_at_32_columns,2856
+pastelle_sa_compact,core_area_um2,23655.5
+pastelle_sa_compact,die_area_um2,24461.2
+pastelle_sa_compact,excepted_endpoints,1176
+pastelle_sa_compact,exceptions,12
+pastelle_sa_compact,hold_slack_ns,0.008881
+pastelle_sa_compact,max_delays_ns,0.9375
+pastelle_sa_compact,period_ns,0.9375
+pastelle_sa_compact,power_mw,32.4872
+pastelle_sa_compact,setup_slack_ns,0.023321
+pastelle_sa_compact,synth_cells,39986
+pastelle_sa_compact,timed_endpoints,60975
+pastelle_sa_compact,wire_length_um,442610
 pastelle_sa_eco1,bench_centroid_cycles,2856
 pastelle_sa_eco1,bench_cycles,30424
 pastelle_sa_eco1,bench_mac_columns,32

@@ -661,7 +661,9 @@ signoff-checks-beside:
 # this lane now takes five cores and the two grades four each, which keeps
 # three sign-off runs beside the checks, as in run 035's 41.9 GB. The
 # project's checks of each grade and revision run on the remaining cores.
-# The hand-off repeat checks come last.
+# The hand-off repeat checks come last. A layout repeats exactly only at
+# its thread count, so compact's inputs keep the 8 threads of its own runs
+# on the seven cores of the second share.
 SIGNOFF_CPUS_A := $(call CI_LANE_CPUS,0,8)
 SIGNOFF_CPUS_B := $(call CI_LANE_CPUS,8,15)
 SIGNOFF_THREADS_A := $(call CI_LANE_THREADS,0,8)
@@ -697,7 +699,7 @@ signoff:
 	    wait $$first || status=1; wait $$second || status=1; \
 	  done; \
 	  ( $(call signoff_part,1067,signoff-inputs,$(SIGNOFF_CPUS_A),$(SIGNOFF_THREADS_A),lp) ) & first=$$!; \
-	  ( $(call signoff_part,1067,signoff-inputs,$(SIGNOFF_CPUS_B),$(SIGNOFF_THREADS_B),compact) ) & second=$$!; \
+	  ( $(call signoff_part,1067,signoff-inputs,$(SIGNOFF_CPUS_B),$(SIGNOFF_THREADS_A),compact) ) & second=$$!; \
 	  wait $$first || status=1; wait $$second || status=1; \
 	  ( status=0; for part in "1067" "1067 eco1" "1200" "1200 eco1" "1067 lp" "1067 compact"; do \
 	      set -- $$part; ( $(call signoff_part,$$1,signoff-checks-beside,$(SIGNOFF_CPUS_CHECKS),$(SIGNOFF_THREADS_CHECKS),$$2) ) || status=1; \
@@ -712,7 +714,7 @@ signoff:
 	    wait $$first || status=1; wait $$second || status=1; \
 	  done; \
 	  ( $(call signoff_part,1067,check-handoff-repeat,$(SIGNOFF_CPUS_A),$(SIGNOFF_THREADS_A),lp) ) & first=$$!; \
-	  ( $(call signoff_part,1067,check-handoff-repeat,$(SIGNOFF_CPUS_B),$(SIGNOFF_THREADS_B),compact) ) & second=$$!; \
+	  ( $(call signoff_part,1067,check-handoff-repeat,$(SIGNOFF_CPUS_B),$(SIGNOFF_THREADS_A),compact) ) & second=$$!; \
 	  wait $$first || status=1; wait $$second || status=1; \
 	  echo "make signoff: $$(( $$(date +%s) - start )) s, $$( [ $$status -eq 0 ] && echo 'every part passed' || echo 'FAILED')"; \
 	  exit $$status

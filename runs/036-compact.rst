@@ -82,12 +82,12 @@ congested edges fell from 6,017 to none in the router's passes), and its
 tightest gcell is at 100% of what detailed routing can fill, against 97% in
 lp. Usage by layer from the router's final report:
 
-======  ======  ======  ======  ======  ======  ======
-        M2      M3      M4      M5      M6      M7
-======  ======  ======  ======  ======  ======  ======
-lp      16%     27%     36%     17%     28%     20%
-compact 23%     36%     44%     22%     33%     26%
-======  ======  ======  ======  ======  ======  ======
+========  ======  ======  ======  ======  ======  ======
+layer     M2      M3      M4      M5      M6      M7
+========  ======  ======  ======  ======  ======  ======
+lp        16%     27%     36%     17%     28%     20%
+compact   23%     36%     44%     22%     33%     26%
+========  ======  ======  ======  ======  ======  ======
 
 The guide map (``runs/pastelle_sa_compact_congestion.png``, M2 to M7 from
 left to right, blue empty to red full, memories grey) shows the MAC column
@@ -246,8 +246,30 @@ its bad input.
 The eco1 hand-offs of release 1.2 and the lp hand-off of release 1.3 now
 have their manifests in ``checks/``, copied from the manifests that runs 032
 and 035 wrote, and ``check-handoff-release`` compares them at those
-revisions. Run on run 035's build, all five released hand-offs equal their
-manifests, and a copy with one hash changed fails.
+revisions. With the layout scripts of commit ``a6f8a42``, whose changes
+for compact touch every stamp, make rebuilt the release, eco1 and lp layouts
+and hand-offs at their thread counts of run 035 (8 threads at 1.067 GHz, 7
+at 1.2 GHz), and all five released hand-offs equal their manifests byte for
+byte, while a copy with one hash changed fails::
+
+    HANDOFF RELEASE PASS: all 15 files of build/handoff equal release 1.0.1 (run 027)'s (checks/release-1.0.1-manifest.txt) byte for byte, and a changed hash fails
+    HANDOFF RELEASE PASS: all 15 files of build/handoff_eco1 equal release 1.2 (run 032)'s (checks/release-1.2-eco1-manifest.txt) byte for byte, and a changed hash fails
+    HANDOFF RELEASE PASS: all 15 files of build/handoff_1200 equal release 1.1 (run 029)'s (checks/release-1.1-1200-manifest.txt) byte for byte, and a changed hash fails
+    HANDOFF RELEASE PASS: all 15 files of build/handoff_1200_eco1 equal release 1.2 (run 032)'s (checks/release-1.2-1200-eco1-manifest.txt) byte for byte, and a changed hash fails
+    HANDOFF RELEASE PASS: all 15 files of build/handoff_lp equal release 1.3 (run 035)'s (checks/release-1.3-lp-manifest.txt) byte for byte, and a changed hash fails
+
+The compact block rebuilt with those scripts equals run 036's layout byte
+for byte (DEF, netlist, SPEF and GDS), so its sign-off stands for them.
+
+CI
+--
+
+``.ci/run`` passed on a fresh clone of ``3bccb85`` with an empty build
+folder and an empty HOME in 982 s, every step passing. The compact steps
+took 14 s (lock and design), 175 s (flow through the spare cells with the
+early check), 9 s (floorplan targets), 25 s (netlist proof), and the pair
+bench patch 9 s. The longest lane is the pair's coverage at 914 s, so the
+new steps end within it.
 
 Release plan
 ------------
@@ -258,6 +280,8 @@ threads) ending half an hour before the others. Here the compact block took
 lp's and compact's inputs side by side and runs the sign-off command in
 three lanes: each grade with its eco1 revision on four cores, and lp and
 compact (both blocks, then both pairs) on five, with the checks on two.
+Compact's inputs are built at 8 threads, as in this record, since a layout
+repeats exactly only at its thread count.
 Scaled from run 035, the grade lanes take about 4.4 h and the lp and
 compact lane about 3.8 h, so the run should end near 5.3 h with three
 sign-off runs beside the checks, the load under which run 035 peaked at

@@ -386,9 +386,15 @@ check-handoff-lef-lp:
 # that the blocks still abut, and every pin inside the die
 # (checks/lef_pins.py --resized). The copy with one pin moved up by 0.128 um
 # must fail, naming that pin, and so must a copy with one east pin moved
-# 0.128 um in from the east edge.
+# 0.128 um in from the east edge. The pins of one layer stand along each
+# edge in the release's order, and the north pins keep its spacing: a copy
+# with two west pins and their east partners swapped must fail on the order
+# of both edges, and one with a north pin moved 0.384 um along the edge (half
+# a step, between its neighbours) on that pin's spacing.
 RELEASE_LEF := $(RELEASE_HANDOFF)/$(RELEASE_DESIGN).lef
 LEF_EAST_PIN := rc_out_valid
+LEF_SWAPPED_PINS := bc_in_data[0] bc_in_data[2] bc_out_data[0] bc_out_data[2]
+LEF_NORTH_PIN := scan_en
 
 check-handoff-lef-compact:
 	@test "$(REVISION)" = compact || { echo "check-handoff-lef-compact: run with REVISION=compact"; exit 1; }
@@ -413,7 +419,18 @@ check-handoff-lef-compact:
 	  cat $(LEF_OUT)/east.log; echo "LEF pin check passed a LEF with east pin $(LEF_EAST_PIN) off its partner's offset"; exit 1; fi
 	@grep -E '^(FAULT|LEF PINS)' $(LEF_OUT)/east.log
 	@test $$(grep -c '^FAULT' $(LEF_OUT)/east.log) -eq 1 && grep -qF 'FAULT PIN $(LEF_EAST_PIN): on the east side 0.128 um inside the edge, its west partner ' $(LEF_OUT)/east.log
-	@echo "HANDOFF LEF PASS: $(HANDOFF)/$(HANDOFF_CELL).lef keeps the pins of $(RELEASE_LEF), the LEF of $(RELEASE_NAME) byte for byte, in its own outline, and a LEF with pin $(LEF_MOVED_PIN) moved or east pin $(LEF_EAST_PIN) off its partner's offset fails"
+	python3 tests/cases/lef_pins_swapped.py $(HANDOFF)/$(HANDOFF_CELL).lef $(LEF_OUT)/swapped.lef $(foreach pin,$(LEF_SWAPPED_PINS),'$(pin)')
+	@if python3 -B checks/lef_pins.py --resized $(HANDOFF_CELL) $(RELEASE_LEF) $(LEF_OUT)/swapped.lef > $(LEF_OUT)/swapped.log 2>&1; then \
+	  cat $(LEF_OUT)/swapped.log; echo "LEF pin check passed a LEF with pins $(LEF_SWAPPED_PINS) swapped along the edge"; exit 1; fi
+	@grep -E '^(FAULT|LEF PINS)' $(LEF_OUT)/swapped.log
+	@test $$(grep -c '^FAULT' $(LEF_OUT)/swapped.log) -eq 2 && grep -qF 'FAULT west edge, M4: pin $(word 2,$(LEF_SWAPPED_PINS)) stands at place ' $(LEF_OUT)/swapped.log && \
+	  grep -qF 'FAULT east edge, M4: pin $(word 4,$(LEF_SWAPPED_PINS)) stands at place ' $(LEF_OUT)/swapped.log
+	python3 tests/cases/lef_pin_moved_x.py $(HANDOFF)/$(HANDOFF_CELL).lef $(LEF_OUT)/north.lef '$(LEF_NORTH_PIN)' 0.384
+	@if python3 -B checks/lef_pins.py --resized $(HANDOFF_CELL) $(RELEASE_LEF) $(LEF_OUT)/north.lef > $(LEF_OUT)/north.log 2>&1; then \
+	  cat $(LEF_OUT)/north.log; echo "LEF pin check passed a LEF with north pin $(LEF_NORTH_PIN) moved along the edge"; exit 1; fi
+	@grep -E '^(FAULT|LEF PINS)' $(LEF_OUT)/north.log
+	@test $$(grep -c '^FAULT' $(LEF_OUT)/north.log) -eq 1 && grep -qF 'FAULT PIN $(LEF_NORTH_PIN): moved ' $(LEF_OUT)/north.log
+	@echo "HANDOFF LEF PASS: $(HANDOFF)/$(HANDOFF_CELL).lef keeps the pins of $(RELEASE_LEF), the LEF of $(RELEASE_NAME) byte for byte, in its own outline, and a LEF with pin $(LEF_MOVED_PIN) moved, east pin $(LEF_EAST_PIN) off its partner's offset, pins $(LEF_SWAPPED_PINS) swapped along the edge or north pin $(LEF_NORTH_PIN) moved 0.384 um along it fails"
 
 # Speed grade of the hand-off: the hand-off's cell in every file and never
 # the other grade's, and clk's minimum_period in its Liberty files, by the

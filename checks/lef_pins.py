@@ -22,7 +22,10 @@ FOREIGN must name CELL with the reference's other values, and the SIZE may
 differ; the header, the other MACRO statements, the pin names and their
 order, DIRECTION, USE and SHAPE are compared as above. Each signal pin must
 have the reference's layers and shapes, moved as a whole, and lie on the
-same side of the die at the same distance from that edge. Each east pin must
+same side of the die at the same distance from that edge. On each side, the
+signal pins of one layer must stand along the edge in the reference's order,
+and the pins of the north and south edges must keep the reference's
+spacing, all moved along the edge by one offset. Each east pin must
 sit exactly at the offset of its west partner, the west pin that has the
 same height, layers and shapes in the reference: the same y, and as far
 inside the east edge as the partner is inside the west edge. Supply pins
@@ -407,6 +410,48 @@ class ResizedComparison(Comparison):
             if east in found_pins and west in found_pins:
                 self.partner(found_pins[east], found_pins[west])
         self.counts["pairs"] = len(partners)
+        self.along_edges(expected_pins, found_pins)
+
+    def along_edges(self, expected_pins, found_pins):
+        """On each side and layer, the signal pins stand along the edge in
+        the reference's order; the pins of the north and south edges also
+        keep the reference's spacing, moved together by one offset."""
+        groups = {}
+        for name, expected in expected_pins.items():
+            found = found_pins.get(name)
+            if expected.side is None or found is None or found.box is None or expected.pin.statements.get("USE") in SUPPLY_USES:
+                continue
+            if (found.side, found.gap) != (expected.side, expected.gap):
+                continue
+            if len(set(expected.layers)) != 1:
+                self.counts["several layers"] = self.counts.get("several layers", 0) + 1
+                continue
+            groups.setdefault((expected.side, expected.layers[0]), []).append(name)
+        for (side, layer), names in sorted(groups.items()):
+            along = 0 if side in ("north", "south") else 1
+            reference_order = sorted(names, key=lambda name: (expected_pins[name].box[along], name))
+            found_order = sorted(names, key=lambda name: (found_pins[name].box[along], name))
+            positions = [found_pins[name].box[along] for name in names]
+            if len(set(positions)) != len(positions):
+                self.fault(f"{side} edge, {layer}", "two pins stand at the same position along the edge")
+            elif found_order != reference_order:
+                index = next(index for index, (a, b) in enumerate(zip(found_order, reference_order)) if a != b)
+                self.fault(f"{side} edge, {layer}", f"pin {found_order[index]} stands at place {index + 1} of {len(names)} along the edge, "
+                                                    f"where the reference has {reference_order[index]}")
+            self.counts.setdefault("ordered", []).append(f"{len(names)} {side} {layer}")
+        for side in ("north", "south"):
+            names = sorted((name for (group_side, _), group in groups.items() if group_side == side for name in group),
+                           key=lambda name: (expected_pins[name].box[0], name))
+            if not names:
+                continue
+            first = names[0]
+            offset = found_pins[first].box[0] - expected_pins[first].box[0]
+            for name in names[1:]:
+                moved = found_pins[name].box[0] - expected_pins[name].box[0]
+                if moved != offset:
+                    self.fault(f"PIN {name}", f"moved {plain(moved)} um along the {side} edge, while {first} moved {plain(offset)} um; "
+                                              f"the {side} pins keep the reference's spacing")
+            self.counts.setdefault("spacing", []).append(f"{len(names)} {side} pins by {plain(offset)} um")
 
     def partners(self, pins):
         """East pin to west pin of the reference that abut in a row."""
@@ -470,6 +515,9 @@ class ResizedComparison(Comparison):
                 f"keeps the other MACRO statements of {self.reference.path} and its {len(self.reference.pins)} pins in order, "
                 f"the signal pins' layers, shapes, sides and distances from the edge ({sides}), "
                 f"every east pin at its west partner's offset ({self.counts['pairs']} pairs), "
+                f"the reference's order along each edge by layer ({', '.join(self.counts.get('ordered', []))}), "
+                f"the reference's spacing along the north and south edges (moved {', '.join(self.counts.get('spacing', [])) or 'none'}; "
+                f"{self.counts.get('several layers', 0)} pins on several layers not ordered), "
                 f"the supply pins' layers ({', '.join(self.counts.get('supply', []))}), every pin inside the die "
                 f"(OBS not compared: {self.candidate.obstruction_shapes} shapes, reference {self.reference.obstruction_shapes})")
 

@@ -543,9 +543,14 @@ apply to this cell, so take them from its LEF.
 LEF with release 1.1's, which it first checks against the release manifest.
 Every pin must be there in the same order, with the same layers and shapes,
 on the same side and at the same distance from that edge, with each east
-pin at its west partner's offset and every shape inside the die. The check
-fails on a copy with one pin moved up by 0.128 um and on one with an east
-pin moved 0.128 um in from the east edge.
+pin at its west partner's offset and every shape inside the die. On each
+edge the pins of one layer keep the release's order, and the ten north pins
+keep its spacing, all moved west by the same 31.968 um. The check fails on
+a copy with one pin moved up by 0.128 um, on one with an east pin moved
+0.128 um in from the east edge, on one with two west pins and their east
+partners swapped, and on one with a north pin moved 0.384 um along the
+edge. It does not know where the coordinate channel lies; the layout script
+stops if a north pin would stand above a memory.
 
 The north pins keep the landing rule of section "North edge", with one
 difference. They stand close together in the channel, and the block's

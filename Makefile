@@ -187,3 +187,4 @@ include eco/eco.mk
 include lp/lp.mk
 include compact/compact.mk
 include tests/pair_bench/pair_bench.mk
+include tests/block_bench/block_bench.mk

@@ -590,7 +590,7 @@ ci_lane = @for step in $(1); do \
 ci-lane-block:
 	$(call ci_lane,ci-mutants-block ci-signoff-block ci-signoff-block-at-1200 ci-signoff-block-at-eco1 ci-signoff-block-at-1200-eco1 \
 	  ci-signoff-block-at-lp check-activity-lp-at-lp check-defined-reads-lp-at-lp ci-flow-lp-at-lp \
-	  ci-signoff-block-at-compact ci-flow-lp-at-compact check-targets-floorplan-at-compact check-pair-bench-patch,0,5)
+	  ci-signoff-block-at-compact ci-flow-lp-at-compact check-targets-floorplan-at-compact check-pair-bench-patch check-block-bench-patch,0,5)
 
 ci-lane-pair-bench:
 	$(call ci_lane,ci-signoff-pair,5,8)

@@ -299,8 +299,9 @@ check-handoff-repeat:
 # out of the comparison, and what remains must be the full file list. A copy
 # with one hash changed must fail the comparison. The eco1 hand-off of each
 # grade is compared in the same way with release 1.2's manifest (run 032),
-# and the lp hand-off with release 1.3's (run 035), each copied from the
-# manifest that the run wrote. A revision with no manifest here is refused.
+# the lp hand-off with release 1.3's (run 035) and the compact hand-off with
+# release 1.4's (run 037), each copied from the manifest that the run wrote.
+# A revision with no manifest here is refused.
 RELEASE_MANIFEST := $(if $(GRADE_SUFFIX),checks/release-1.1-1200-manifest.txt,checks/release-1.0.1-manifest.txt)
 RELEASE_NAME := $(if $(GRADE_SUFFIX),release 1.1 (run 029),release 1.0.1 (run 027))
 RELEASE_OUT := $(CHECK_OUT)/handoff_release
@@ -308,8 +309,10 @@ RELEASE_OUT := $(CHECK_OUT)/handoff_release
 RELEASE_MANIFEST_eco1 := checks/release-1.2-eco1-manifest.txt
 RELEASE_MANIFEST_1200_eco1 := checks/release-1.2-1200-eco1-manifest.txt
 RELEASE_MANIFEST_lp := checks/release-1.3-lp-manifest.txt
+RELEASE_MANIFEST_compact := checks/release-1.4-compact-manifest.txt
 RELEASE_NAME_eco1 := release 1.2 (run 032)
 RELEASE_NAME_lp := release 1.3 (run 035)
+RELEASE_NAME_compact := release 1.4 (run 037)
 HANDOFF_RELEASE_MANIFEST := $(if $(REVISION),$(RELEASE_MANIFEST_$(GRADE_SUFFIX:_%=%_)$(REVISION)),$(RELEASE_MANIFEST))
 HANDOFF_RELEASE_NAME := $(if $(REVISION),$(RELEASE_NAME_$(REVISION)),$(RELEASE_NAME))
 
@@ -641,7 +644,7 @@ signoff-pair-run:
 # and gate checks (lp/*.mk), the reset and row checks on its RTL, the LEF pin
 # check and the release check against release 1.3's manifest. Revision
 # compact runs lp's set on its own layout, with the LEF check of its own
-# outline and no release manifest yet. The repeat check deletes and rebuilds
+# outline and the release check against release 1.4's manifest. The repeat check deletes and rebuilds
 # the views and the GDS, so it never runs beside the sign-off command.
 ifeq ($(REVISION),lp)
 SIGNOFF_CHECKS := check-activity-lp check-spares-lp check-defined-reads-lp check-gates-lp check-targets check-layout flat-timing flat-timing-bad \
@@ -650,7 +653,7 @@ SIGNOFF_CHECKS := check-activity-lp check-spares-lp check-defined-reads-lp check
 else ifeq ($(REVISION),compact)
 SIGNOFF_CHECKS := check-activity-lp check-spares-lp check-defined-reads-lp check-gates-lp check-targets check-layout flat-timing flat-timing-bad \
   check-handoff-sdc-bad check-handoff-timing check-handoff-timing-bad check-handoff-grade check-handoff-grade-bad check-pair-grade \
-  check-reset-x check-row-reset check-handoff-lef-compact
+  check-reset-x check-row-reset check-handoff-lef-compact check-handoff-release
 else
 SIGNOFF_CHECKS := $(if $(REVISION),check-activity-eco1 check-preload-eco1,check-activity) check-targets check-layout flat-timing flat-timing-bad \
   check-handoff-sdc-bad check-handoff-timing check-handoff-timing-bad check-handoff-grade check-handoff-grade-bad check-pair-grade \

@@ -481,7 +481,9 @@ it, and the plan was then fixed as below. Record 036 gives the compact runs.
        the time and memory of each level's steps in run 035 to end in about
        5.5 h, started at the beginning of a working session. Runs limited
        to some grades or revisions serve development only.
-     - The release 1.4 make signoff record, with its time and memory peak.
+     - Run 037 (record 037): one ``make signoff`` of all twelve levels
+       from a clean checkout of ``53928c7`` in 19,307 s, memory peak
+       38.5 GB, every part passing.
    * - C2
      - The outline rule rounded up from the synthesized area, so 49 um² more
        cells than estimated (7,297 against 7,248 um²) gave a die of 65 steps

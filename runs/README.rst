@@ -44,6 +44,12 @@ run    record      stage       setup WNS   TNS       hold WNS  overflow  markers
 035    `035`_      sign-off    +23.4 ps    0         +10.1 ps  0         0        18,186 um² (60%)
 036    `036`_      global      +33.1 ps    0         +7.0 ps   0         n/a      18,194 um² (77%)
 036    `036`_      sign-off    +23.3 ps    0         +8.9 ps   0         0        18,145 um² (77%)
+037    `037`_      sign-off    +43.0 ps    0         +8.3 ps   0         0        18,104 um² (60%)
+037    `037`_      sign-off    +35.5 ps    0         +7.3 ps   0         0        18,211 um² (60%)
+037    `037`_      sign-off    +42.9 ps    0         +8.3 ps   0         0        18,107 um² (60%)
+037    `037`_      sign-off    +35.5 ps    0         +7.4 ps   0         0        18,215 um² (61%)
+037    `037`_      sign-off    +23.4 ps    0         +10.1 ps  0         0        18,186 um² (60%)
+037    `037`_      sign-off    +23.3 ps    0         +8.9 ps   0         0        18,145 um² (77%)
 =====  ==========  ==========  ==========  ========  ========  ========  =======  ================
 
 Run 001 gives synthesis's own timing with ideal clocks. Run 003 stitched the
@@ -96,7 +102,11 @@ rows for the release blocks of both grades, their eco1 blocks and the lp
 block; every figure repeats runs 032 and 034. Run 036 is revision compact,
 ``pastelle_sa_compact``: the lp RTL in the chip's outline of
 110.592 x 221.184 um, with its one floorplan trial at global route (first
-row) and the routed block that signs off at 32.5 mW (second row).
+row) and the routed block that signs off at 32.5 mW (second row). Run 037
+is release 1.4: ``make signoff`` from a clean checkout of commit
+``53928c7``, which built all twelve levels again, with rows for the release
+blocks of both grades, their eco1 blocks, the lp block and the compact
+block; every figure repeats runs 032, 034 and 036.
 
 The pair's runs build ``pastelle_pair`` on the block's latest run. Edge slack
 is the worst over every path from ``u_west`` into ``u_east`` in the flat run,
@@ -115,7 +125,8 @@ eco1 blocks. Run 034 is ``pastelle_pair_lp`` on run 034's lp block, at
 order of run 032 and then the lp pair. Run 036 is ``pastelle_pair_compact``
 on run 036's compact block, at 32.5 mW a block, with bumps on the same four
 columns and eight rows a block and the abstract's opening over ``rst_n``
-narrowed.
+narrowed. Run 037 rebuilt all six pairs in release 1.4, in the order of run
+035 and then the compact pair.
 
 =====  ==========  ==========  ==========  ============  ============  =======
 run    record      block run   edge setup  edge hold FF  drop VSS      markers
@@ -140,6 +151,12 @@ run    record      block run   edge setup  edge hold FF  drop VSS      markers
 035    `035`_      035         +356.6 ps   +58.2 ps      1.50%         0
 035    `035`_      035         +433.4 ps   +58.3 ps      0.85%         0
 036    `036`_      036         +325.6 ps   +46.3 ps      0.78%         0
+037    `037`_      037         +409.5 ps   +54.4 ps      1.38%         0
+037    `037`_      037         +356.6 ps   +57.9 ps      1.50%         0
+037    `037`_      037         +413.7 ps   +54.1 ps      1.38%         0
+037    `037`_      037         +356.6 ps   +58.2 ps      1.50%         0
+037    `037`_      037         +433.4 ps   +58.3 ps      0.85%         0
+037    `037`_      037         +325.6 ps   +46.3 ps      0.78%         0
 =====  ==========  ==========  ==========  ============  ============  =======
 
 .. _001: 001-first-synthesis.rst
@@ -167,5 +184,6 @@ run    record      block run   edge setup  edge hold FF  drop VSS      markers
 .. _034: 034-lp.rst
 .. _035: 035-release-1.3.rst
 .. _036: 036-compact.rst
+.. _037: 037-release-1.4.rst
 .. _010: 010-pair-layout.rst
 .. _011: 011-pair-flat-timing.rst

@@ -3,7 +3,7 @@
 
 Run 037 is the release run of release 1.4, commit ``53928c7``: one ``make
 signoff`` in a fresh clone of that commit, laid beside the project's locked
-limits as CI lays it, with an empty build folder under ``/var/cache``, then
+limits as CI lays it, with an empty build folder outside the checkout, then
 ``make handoff RUN=037`` for each grade and revision, compact included.
 Nothing was stopped or skipped. Release 1.4 adds revision compact of the
 1.067 GHz block (``pastelle_sa_compact``, ``pastelle_pair_compact``, record

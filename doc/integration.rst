@@ -191,7 +191,8 @@ Both clocks must run during a reset.
 reset           one instance         at power-up, all instances together, row or ring of N
 ==============  ===================  ========================================================
 ``rst_n``       8 clk cycles         3N + 8 clk cycles, with ``bc_in_valid`` and
-                                     ``rc_in_valid`` 0 at the west end of the row
+                                     ``rc_in_valid`` 0 at the west end of the row,
+                                     and released no earlier than ``ring_rst_n``
 ``ring_rst_n``  4 ring_clk cycles    N + 4 ring_clk cycles, with ``cr_in_frame`` 0 at the
                                      start of the ring
 ==============  ===================  ========================================================
@@ -200,14 +201,20 @@ A row of eight needs 32 clk cycles at power-up (30 ns at 937.5 ps, 26.7 ns
 at 833.3 ps), and a ring of all 16 instances 20 ring_clk cycles (80 ns). The
 lengths in cycles are the same at both grades. The longer power-up reset lets
 the idle chain inputs flush the random contents of every forwarding register
-in the row before any instance leaves reset. The row bench
-(``tb/pastelle_row_tb.sv``, run by ``make check-row-reset``) is the test that
-shows these lengths. It chains eight instances as a row of the chip does,
-starts them from random state, resets them together for exactly the row
-lengths with idle inputs, and checks that no instance takes a beat or
-returns a packet that was not asked for. Its period is fixed at 937.5 ps in
-the locked bench, so it runs at the 1.067 GHz grade only; no row bench has
-run at 833.3 ps.
+in the row before any instance leaves reset. If ``rst_n`` were released
+before ``ring_rst_n``, an instance could take a commit of its ring
+registers' random power-up contents (*Pastelle-SA specification*, section
+"Minimum lengths").
+
+The row bench (``tb/pastelle_row_tb.sv``, run by ``make check-row-reset``)
+is the test that shows these lengths. It chains eight instances as a row of
+the chip does, starts them from random state, resets them together for
+exactly the row lengths with idle inputs, and checks that no instance takes
+a beat or returns a packet that was not asked for. It asserts both resets at
+time 0 and releases ``rst_n`` about 18 ns before ``ring_rst_n``, so it does
+not run the release order, which rests on the derivation alone. Its period
+is fixed at 937.5 ps in the locked bench, so it runs at the 1.067 GHz grade
+only; no row bench has run at 833.3 ps.
 
 Power and the chip grid
 -----------------------

@@ -8,7 +8,9 @@ empty cycles of the result chain. The testbench checks the block against this
 page and the reference model alone.
 
 Cycle numbers count rising clk edges. "Sampled at edge E" means the value that
-a register captures at E.
+a register captures at E. A beat on an input in cycle n is sampled at edge n,
+and a beat leaves on an output in cycle n when the output register took it at
+edge n-1.
 
 Ports
 -----
@@ -108,6 +110,9 @@ bits        field
 127:24      reserved, 0
 ==========  =====================================================================
 
+An instance that is not selected stops taking half rows until the next weight
+select that selects it.
+
 Weight half rows (type 5) then fill rows from the first row upwards: the low
 half (bits 127:0) of a row, then its high half (bits 255:128), then the next
 row. Half rows beyond row 63 are ignored. A row is written when its high half
@@ -133,6 +138,7 @@ Centroid (type 6)
 bits        field
 ==========  =====================================================================
 3:0         instance ID, the only instance that takes the centroid
+7:4         reserved, 0
 15:8        tag, returned in the result header
 31:16       x, signed 16-bit
 47:32       y
@@ -183,7 +189,7 @@ least one cycle with the frame low separates two packets.
 bits        field
 ==========  =====================================================================
 47          1 for a write, 0 for a read
-46          broadcast, taken by every instance for a write and ignored for a read
+46          broadcast: a write is taken by every instance, and a read is served by none and passes unchanged
 45:42       instance ID
 41:36       register address
 35:32       reserved, 0
@@ -194,31 +200,33 @@ Every instance forwards data and frame through one register, so
 ``cr_out_*`` follows ``cr_in_*`` by exactly one ``ring_clk`` cycle. The addressed
 instance takes a write once its 48th bit has arrived, and overwrites the data
 field of a read with the register's value as the packet passes. A frame that is
-not exactly 48 bits long is forwarded unchanged, is not taken, and sets the
-malformed status bit.
+not exactly 48 bits long is not taken, and sets the malformed status bit of
+every instance that it passes. It is forwarded unchanged, except that in a read
+addressed to the instance the 17th to 48th bits sent, as far as the frame
+reaches, carry the register's value.
 
 Registers
 
-=======  ==============  ======  =============================================================
-addr     name            access  bits
-=======  ==============  ======  =============================================================
-0x00     ID              R       3:0 ``inst_id``, 15:8 MAC columns, 31:16 0x5053
-0x01     STATUS          R       0 centroid overflow, 1 write while busy, 2 malformed packet,
-                                 3 write during commit, 4 commit pending, 5 clear pending
-0x02     STATUS_CLEAR    W       3:0 mask of sticky bits 3:0 to clear
-0x03     COMMIT          R/W     a write requests a commit, and bit 0 reads the commit pending flag
-0x04     R2_0_LO         R/W     31:0 of r² for scale 0
-0x05     R2_0_HI         R/W     1:0, bits 33:32 of r² for scale 0
-0x06     R2_1_LO         R/W     scale 1, as 0x04
-0x07     R2_1_HI         R/W     scale 1, as 0x05
-0x08     R2_2_LO         R/W     scale 2, as 0x04
-0x09     R2_2_HI         R/W     scale 2, as 0x05
-0x0A     K               R/W     5:0 k of scale 0, 13:8 scale 1, 21:16 scale 2
-0x0B     REL_SHIFT       R/W     3:0 relative-coordinate shift of scale 0, 11:8 scale 1, 19:16 scale 2
-0x0C     RQ_SHIFT_L1     R/W     5:0 layer 1 requantization shift of scale 0, 13:8 scale 1, 21:16 scale 2
-0x0D     RQ_SHIFT_L2     R/W     layer 2, as 0x0C
-other                    R       reads 0, and writes are ignored
-=======  ==============  ======  =============================================================
+=======  ==============  ==========  =============================================================
+addr     name            access      bits
+=======  ==============  ==========  =============================================================
+0x00     ID              R           3:0 ``inst_id``, 15:8 MAC columns, 31:16 0x5053
+0x01     STATUS          R           0 centroid overflow, 1 write while busy, 2 malformed packet,
+                                     3 write during commit, 4 commit pending, 5 clear pending
+0x02     STATUS_CLEAR    W, reads 0  3:0 mask of sticky bits 3:0 to clear
+0x03     COMMIT          R/W         a write requests a commit, and bit 0 reads the commit pending flag
+0x04     R2_0_LO         R/W         31:0 of r² for scale 0
+0x05     R2_0_HI         R/W         1:0, bits 33:32 of r² for scale 0
+0x06     R2_1_LO         R/W         scale 1, as 0x04
+0x07     R2_1_HI         R/W         scale 1, as 0x05
+0x08     R2_2_LO         R/W         scale 2, as 0x04
+0x09     R2_2_HI         R/W         scale 2, as 0x05
+0x0A     K               R/W         5:0 k of scale 0, 13:8 scale 1, 21:16 scale 2
+0x0B     REL_SHIFT       R/W         3:0 relative-coordinate shift of scale 0, 11:8 scale 1, 19:16 scale 2
+0x0C     RQ_SHIFT_L1     R/W         5:0 layer 1 requantization shift of scale 0, 13:8 scale 1, 21:16 scale 2
+0x0D     RQ_SHIFT_L2     R/W         layer 2, as 0x0C
+other                    R           reads 0, and writes are ignored
+=======  ==============  ==========  =============================================================
 
 Unused bits read 0. All registers reset to 0. A k of 0 or above its scale's
 maximum (8, 16 and 32) is taken as that maximum, while the register reads back
@@ -226,50 +234,67 @@ the value written.
 
 Configuration registers 0x04 to 0x0D sit in the ring domain and do nothing
 until a commit. A write to COMMIT sets the pending flag and hands a request to
-the clk domain. The clk domain takes it in the first cycle in which no centroid
-is queued or in flight, copies every configuration register at once, and
-applies the copy 4 cycles later if the request is still standing and no
-centroid has been taken in between. Otherwise it waits for the next such
-cycle. The pending flag falls once the copy is applied. A host that keeps
-centroids outstanding therefore delays a commit. A write to registers 0x04 to 0x0D while
-a commit is pending is dropped and sets status bit 3.
+the clk domain. The clk domain waits until no centroid is outstanding (section
+`Requests that meet`_) and copies every configuration register at once. With
+the request standing, this is the cycle in which the last outstanding header
+leaves on ``rc_out``. A copy taken in cycle c is applied at the end of cycle
+c+4 if the request still stands and no centroid is on ``bc_in`` in cycles c-2
+to c+1. Otherwise it is dropped and taken again in the same way, so every
+centroid runs with one configuration. The pending flag falls once the copy is
+applied. A host that keeps centroids outstanding therefore delays a commit. A
+write to registers 0x04 to 0x0D while a commit is pending is dropped and sets
+status bit 3.
 
 Status bits 0 and 1 are set in the clk domain and held there until cleared.
 They reach STATUS through a two-stage synchronizer, so a read sees an event
 about 3 ``ring_clk`` cycles after it happened. A write to STATUS_CLEAR clears
 bits 2 and 3 at once and hands bits 0 and 1 to the clk domain by a
 request/acknowledge handshake, and the clear pending flag is high until the
-handshake ends. A second clear of bits 0 and 1 written while one is pending is
-dropped. An event in the clk domain during that handshake may or may not
-survive the clear.
+handshake ends. A mask without bit 0 or 1 starts no handshake. A second clear
+of bits 0 and 1 written while one is pending is dropped. An event in the clk
+domain during that handshake may or may not survive the clear.
 
 Requests that meet
 ------------------
 
-==========================================  ====================================================================
-case                                        outcome
-==========================================  ====================================================================
-tile or weight beat while a centroid is     The beat is written at once, because the chain cannot wait, and
-queued or in flight                         status bit 1 is set. The packets of those centroids are still sent
-                                            with the right tag and ID, but their features and empty flags
-                                            are unspecified.
-17th outstanding centroid                   Dropped, and status bit 0 is set. A centroid is outstanding from
-                                            the cycle in which it is taken until its header leaves on
-                                            ``rc_out``. A centroid on ``bc_in`` in any cycle after the one in
-                                            which a header leaves sees that entry free. In the same cycle the
-                                            order is free.
-centroid for a tile of fewer points, or     The ball query scans the P points of the current tile. A scale with
-r² of 0                                     no hit returns zeros and sets its empty flag.
-k of 0 or above the maximum                 Taken as the maximum.
-commit while centroids are outstanding      Waits until none is queued or in flight.
-config write while a commit is pending      Dropped, and status bit 3 is set.
-coordinate RAM: tile write, gather and      Tile writes first, then the gather, then the ball query. Only the
-ball query in one cycle                     latency of a centroid changes. A tile sent again with the values the
-                                            RAMs already hold therefore leaves every packet as it was, although
-                                            status bit 1 is set.
-two events on one sticky status bit         The bit is a level, which any number of events set once.
-clear and event in the same cycle           Order free. The event may or may not survive.
-==========================================  ====================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - tile select, coordinate, feature, weight select or half-row beat that
+       the instance takes while a centroid is outstanding
+     - The beat is acted on at once, because the chain cannot wait, and status
+       bit 1 is set. The packets of those centroids are still sent with the
+       right tag and ID, but their features and empty flags are unspecified.
+       Beats that the instance ignores set nothing.
+   * - 17th outstanding centroid
+     - Dropped, and status bit 0 is set. Counted at the ports, a centroid is
+       outstanding from the cycle in which it is on ``bc_in`` until two cycles
+       before its header leaves on ``rc_out``, so a centroid on ``bc_in`` from
+       two cycles before a header leaves on sees that entry free.
+   * - centroid for a tile of fewer points, or r² of 0
+     - The ball query scans the P points of the current tile. A scale with no
+       hit returns zeros and sets its empty flag.
+   * - k of 0 or above the maximum
+     - Taken as the maximum.
+   * - commit while centroids are outstanding
+     - Waits until none is outstanding, as section `Configuration ring`_ gives.
+   * - COMMIT written while a commit is pending
+     - Merged into it, or, in the cycle that ends it, runs it once more with
+       the same registers. The pending flag falls after the last.
+   * - config write while a commit is pending
+     - Dropped, and status bit 3 is set.
+   * - coordinate RAM: tile write, gather and ball query in one cycle
+     - Tile writes first, then the gather, then the ball query. Only the
+       latency of a centroid changes. A tile sent again with the values the
+       RAMs already hold therefore leaves every packet as it was, although
+       status bit 1 is set.
+   * - two events on one sticky status bit
+     - The bit is a level, which any number of events set once.
+   * - clear and event in the same cycle
+     - Order free. The event may or may not survive.
 
 Resets
 ------
@@ -279,13 +304,16 @@ a two-stage synchronizer in its own domain, for assertion and release alike,
 so the logic never sees a reset edge near a clock edge.
 
 ``rst_n``. A beat on ``bc_in`` sampled at edge E is acted on if and only if
-``rst_n`` was high at edge E-1. While the clk domain is in reset the block
-takes no beat, inserts no result beat and keeps forwarding both chains. A
-packet cut by the reset is truncated, and the block sends nothing more of it.
-After the reset no instance is selected for tile or weight beats, the point
-count is 0, the centroid table is empty, the active configuration holds reset
-values until the next commit, and status bits 0 and 1 are 0. RAM contents are
-kept. A commit that is pending in the ring domain is taken after the reset.
+``rst_n`` was high at edge E-1. The block inserts a beat of its own at edge E
+only if ``rst_n`` was high at edge E-2. While the clk domain is in reset the
+block takes no beat, inserts no result beat and keeps forwarding both chains.
+A packet cut by the reset is truncated, and the block sends nothing more of
+it. After the reset no instance is selected for tile or weight beats, the
+point count is 0, the centroid table is empty, the active configuration holds
+reset values until the next commit, and status bits 0 and 1 are 0. RAM
+contents are kept. A tile load cut by the reset leaves the tile unspecified
+until it is sent again in full. A commit that is pending in the ring domain is
+taken after the reset.
 
 ``ring_rst_n``. A ring packet whose first bit is sampled at edge F and last
 bit at edge L is taken if and only if ``ring_rst_n`` was high at every
@@ -300,13 +328,16 @@ Minimum lengths
 ==============  ===================  ======================================================================
 reset           alone                at power-up, all instances together, in a chain or ring of N
 ==============  ===================  ======================================================================
-``rst_n``       8 clk cycles         3N + 8 clk cycles, with ``bc_in_valid`` and ``rc_in_valid`` 0 at the west end
+``rst_n``       8 clk cycles         3N + 8 clk cycles, with ``bc_in_valid`` and ``rc_in_valid`` 0 at the west end,
+                                     and released no earlier than ``ring_rst_n``
 ``ring_rst_n``  4 ring_clk cycles    N + 4 ring_clk cycles, with ``cr_in_frame`` 0 at the start of the ring
 ==============  ===================  ======================================================================
 
 At power-up the forwarding registers hold random values. The longer power-up
 length lets the idle chain input flush every forwarding register of the row
 before any instance leaves reset, so no random beat is taken as a centroid.
+Releasing ``rst_n`` no earlier than ``ring_rst_n`` keeps the clk domain from
+taking a commit of the ring registers' power-up contents.
 
 Test
 ----

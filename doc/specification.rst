@@ -341,7 +341,7 @@ Units and data flow
 unit                module                 job
 ==================  =====================  ======================================================================
 broadcast port      pastelle_bcast         forwarding, beat decode, tile and weight write addresses, coordinate repacking
-centroid table      pastelle_centroids     16 entries in arrival order, one per index RF slot, freed when the result header leaves
+centroid table      pastelle_centroids     16 entries in arrival order, one per index RF slot, freed when the result header is inserted
 coordinate RAM      pastelle_coord_mem     sharing of the single port between tile writes, gather and ball query
 feature RAMs        pastelle_feature_mem   two banks by point parity
 index RF            pastelle_index_mem     group indices of 16 centroids
@@ -881,11 +881,30 @@ chain. A row of eight needs 32 clk cycles (30 ns at 937.5 ps, 26.7 ns at
 833.3 ps), and a ring of 16 instances 20 ring_clk cycles (80 ns). A common
 reset of 10 cycles, for example, would let random beats of the western
 instances reach instance 7, and one with valid 1, type 6 and ID 7 would be
-taken as a centroid. The row bench (``make check-row-reset``) holds eight
-instances, starts them from random contents and resets them together for
-exactly these lengths. It runs at 937.5 ps only, because its period is fixed
-in the locked bench. The lengths are counted in cycles and the RTL is the same
-at both grades, but no row bench has run at 833.3 ps.
+taken as a centroid.
+
+The ring registers, the commit request among them, also hold random values
+until the ring reset acts, and the clk domain takes a standing request once
+its own reset has ended. ``rst_n`` must therefore be released no earlier than
+``ring_rst_n``. The ring reset acts within 4 ``ring_clk`` cycles of its
+assertion and is held for at least 5 at power-up (N + 4), so the request has been
+low for at least one ``ring_clk`` period, 4 ns, when ``ring_rst_n`` is
+released. Its fall passes the synchronizer into ``clk`` within 4 ``clk``
+periods (section "Resets"), 3.75 ns at 937.5 ps and 3.33 ns at 833.3 ps, so
+the clk logic, which leaves reset at least two cycles after ``rst_n`` is
+released, never sees the power-up request. With ``rst_n`` released first, a
+request of random value can be taken, and 4 cycles later the active
+configuration holds the ring registers' power-up contents.
+
+The row bench (``make check-row-reset``) holds eight instances, and a second
+run sixteen. It starts them from random contents and resets them together
+for exactly these lengths. Both resets are asserted at time 0, and ``rst_n``
+is released first, about 18 ns before ``ring_rst_n`` in the row of eight and
+28 ns in the row of sixteen, after the ring reset has acted and its request
+has crossed. No bench runs the release order above, which rests on the
+derivation alone. The bench runs at 937.5 ps only, because its period is
+fixed in the locked bench. The lengths are counted in cycles and the RTL is
+the same at both grades, but no row bench has run at 833.3 ps.
 
 Hazards
 -------
@@ -896,15 +915,19 @@ cases resolve as follows, in addition to the RAM priorities and the scale
 boundary described above.
 
 - A tile or weight beat is written in the cycle it arrives. While centroids are
-  in flight it can overwrite data in use or take the weight RAM from an MLP
+  outstanding it can overwrite data in use or take the weight RAM from an MLP
   read. The results of those centroids are then unspecified and status bit 1
   is set, but no unit waits for data that does not come, so the packets still
   leave with the right tag and ID.
-- The clk domain takes a commit only when no centroid is queued or in flight,
-  so the configuration does not change under a centroid.
+- The clk domain copies a commit only when the centroid table is empty, and
+  applies the copy 4 cycles later only if the table has stayed empty, so the
+  configuration never changes under a centroid. A centroid beat reaches the
+  table two cycles after ``bc_in`` samples it, which sets the port cycles of
+  the interface.
 - A centroid table entry is also the centroid's index RF slot, so a slot is
-  not refilled before its header has left. A seventeenth centroid finds no free
-  entry and is dropped.
+  not refilled before its header has been inserted. The result port frees the
+  entry at the edge that puts the header into its output register. A
+  seventeenth centroid finds no free entry and is dropped.
 - The insertion select of the result port depends only on registered signals,
   the synchronized reset among them, so a reset cannot change it inside the
   setup window of the rc_out registers.
